@@ -29,11 +29,19 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
 
 route: $(FLOW_BUILD)/5_route.odb
 
+# Global routing and its repair form one stage and detailed routing another,
+# so that a change to the detailed router's settings starts from 5_1_grt.
 $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/4_cts.odb FLOW_FORCE
 	$(call flow_digest,$< $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl,$(FLOW_KEYS))
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.digest
-	$(call BACKEND_OPENROAD,route,5_route)
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/route.digest
+	$(call BACKEND_OPENROAD,route,5_1_grt)
+
+$(FLOW_BUILD)/route_detail.digest: $(FLOW_BUILD)/5_1_grt.odb FLOW_FORCE
+	$(call flow_digest,$< $(FLOW_COMMON) $(FLOW_SCRIPTS)/route_detail.tcl,$(FLOW_KEYS))
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route_detail.digest
+	$(call BACKEND_OPENROAD,route_detail,5_route)
 
 # ==============================================================================
 # Fill, final database and GDS
@@ -51,8 +59,18 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/finish.digest
 # ECO on the routed database
 # ==============================================================================
 
-eco: $(FLOW_BUILD)/6_final.gds
+# The ECO stage always runs. With nothing to fix it keeps the final database,
+# and sign-off and the views read its result.
+eco: $(FLOW_BUILD)/6_eco.gds
+
+$(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/6_final.gds FLOW_FORCE
+	$(call flow_digest,$< $(FLOW_BUILD)/6_final.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/stream_gds.py,$(FLOW_KEYS))
+
+$(FLOW_BUILD)/6_eco.gds: $(FLOW_BUILD)/eco.digest
 	$(call BACKEND_OPENROAD,eco,6_eco)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.gds ;
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.gds ;
 
 # ==============================================================================
 # Hand-off views
@@ -60,7 +78,7 @@ eco: $(FLOW_BUILD)/6_final.gds
 
 # Each Liberty view is written in a session of its own, because a session with
 # several corners loaded gives every view the slow clock-to-output.
-VIEW_STAGE ?= 6_final
+VIEW_STAGE ?= 6_eco
 
 views: $(FLOW_BUILD)/$(VIEW_STAGE).gds
 	mkdir -p $(FLOW_BUILD)/views
@@ -77,15 +95,16 @@ views: $(FLOW_BUILD)/$(VIEW_STAGE).gds
 
 # clock_report.tcl reads the stage cts_trial of FLOW_BUILD, so a scratch
 # folder holds a link of that name to the stage to be measured.
-CLOCK_STAGE ?= 6_final
+CLOCK_STAGE ?= 6_eco
 
 clock_report_final: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 	mkdir -p $(BACKEND_SCRATCH)/clock_$(CLOCK_STAGE)/reports
 	ln -sf $(FLOW_BUILD)/$(CLOCK_STAGE).odb $(BACKEND_SCRATCH)/clock_$(CLOCK_STAGE)/cts_trial.odb
-	$(FLOW_ORFS) FLOW_BUILD=$(BACKEND_SCRATCH)/clock_$(CLOCK_STAGE) run \
+	CLOCK_SPEF=$(FLOW_BUILD)/$(CLOCK_STAGE).spef \
+	  $(FLOW_ORFS) FLOW_BUILD=$(BACKEND_SCRATCH)/clock_$(CLOCK_STAGE) run \
 	  RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)
 
-signoff_run: $(FLOW_BUILD)/6_final.gds
+signoff_run: $(FLOW_BUILD)/6_eco.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 	  --out $(BACKEND_SCRATCH)/signoff_full
 

@@ -48,4 +48,7 @@ export ASAP7_USE_VT         = LVT RVT SLVT
 # The stock full and half adder map gives slow carry chains at this clock, so
 # adders are left to ABC.
 export ADDER_MAP_FILE       =
-export SYNTH_ARGS           = -noabc
+# State machines keep the RTL's encoding (-nofsm): a recoded state register
+# has no partner in the RTL, and every register that reads it then fails the
+# comparison with the RTL.
+export SYNTH_ARGS           = -noabc -nofsm

@@ -46,7 +46,7 @@ FLOW_COMMON = $(FLOW_CONFIG) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SDC)
 FLOW_KEYS   = COMPRESS_BYTES=$(COMPRESS_BYTES) DONT_USE=$(FLOW_DONT_USE)
 
 .PHONY: synth floorplan pdn bumps ir_floorplan global_place place cts_trial
-.PHONY: check_floorplan clock_report ci_flow FLOW_FORCE
+.PHONY: check_floorplan check_final clock_report ci_flow FLOW_FORCE
 
 # ==============================================================================
 # Synthesis
@@ -134,6 +134,9 @@ clock_report: $(FLOW_BUILD)/cts_trial.odb
 
 check_floorplan: $(FLOW_BUILD)/global_place.odb
 	CHECK_STAGE=global_place $(call FLOW_OPENROAD,check_floorplan)
+
+check_final: $(FLOW_BUILD)/6_eco.odb
+	CHECK_STAGE=6_eco $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final
 
 ci_flow: $(FLOW_BUILD)/global_place.odb
 	CHECK_STAGE=global_place $(call FLOW_OPENROAD,check_floorplan)

@@ -148,8 +148,8 @@ module ccu_regs (
   logic          busy_refused;
   logic          memory_go;
 
-  logic [15:0]   dep [16];
-  logic [31:0]   timeout_word [16];
+  logic [15:0][15:0] dep;
+  logic [15:0][31:0] timeout_word;
   logic [31:0]   count_word [16];
   logic [15:0]   hang;
   logic [1:0]    trig_missed;

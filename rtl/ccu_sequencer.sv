@@ -96,7 +96,7 @@ module ccu_sequencer (
   logic         stuck_q;
   logic         search_done;
   logic [4:0]   search_step;
-  logic [15:0]  reach [16];
+  logic [15:0][15:0] reach;
   logic [15:0]  reach_pivot [16];
   logic [15:0]  search_set;
   logic [15:0]  search_load;

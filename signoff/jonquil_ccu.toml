@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/jonquil_ccu/synth/1_synth.v"
-odb   = "build/jonquil_ccu/6_final.odb"
-gds   = "build/jonquil_ccu/6_final.gds"
+odb   = "build/jonquil_ccu/6_eco.odb"
+gds   = "build/jonquil_ccu/6_eco.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -25,6 +25,14 @@ lib   = { slow = "views/ccu_pll_ss.lib", typical = "views/ccu_pll_tt.lib", fast 
 model = ["tb/ccu_pll_model.sv"]
 
 # ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
@@ -39,6 +47,15 @@ sdc  = ["flow/sdc/jonquil_ccu_shift.sdc"]
 # ------------------------------------------------------------------------------
 # Clock domain crossings
 # ------------------------------------------------------------------------------
+
+# Scan outputs in the functional mode. This entry comes first, so that it takes
+# these paths before the APB handshake entries below.
+[[crossing]]
+scheme = "other"
+from   = ["u_*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "In the functional mode scan_out carries the last register of each chain and nothing reads it; the port is observed only in shift mode, where every register is clocked by scan_clk. A chain that ends on an APB register therefore needs no synchronizer."
 
 # Resets
 [[crossing]]
@@ -61,8 +78,8 @@ reason = "The PLL lock flag is asynchronous. It is taken by the lock filter on t
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_pll_ctrl.reset_bit*"]
-reason = "The stored PLL reset is the gate-close level, taken by the lock filter on the PLL output."
+from   = ["u_pll_ctrl.gate_close"]
+reason = "The stored PLL reset bit, which synthesis names after its output gate_close, is the gate-close level, taken by the lock filter on the PLL output."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -90,6 +107,20 @@ reason = "Four-phase request and acknowledge between the APB front end and the d
 scheme = "synchroniser"
 from   = ["u_regs.irq_causes*"]
 reason = "Interrupt cause levels from the debug domain."
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "Lock-up latches, open while the clock is low, where a scan chain passes from one clock tree to another, so that shift holds at the crossing."
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Every register is a 32-bit word, so the APB front end decodes apb_paddr[15:2] and ignores the byte offset, as the interface description states."
 
 # ------------------------------------------------------------------------------
 # Scan

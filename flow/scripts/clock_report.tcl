@@ -7,8 +7,14 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 load_design cts_trial
 source $::env(FASTROUTE_TCL)
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# A routed stage is measured on its extracted parasitics
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # A latency is the arrival of the rising edge at SS, midway between the early
 # and the late arrival with their 5% derates, counted from the PLL pin CLKOUT

@@ -13,17 +13,19 @@ set block [ord::get_db_block]
 # Parasitics
 # ==============================================================================
 
-# Sign-off's own extraction is used when a run has left it, otherwise the
-# kit's rules are applied here.
-set signoff_dir [expr {[info exists ::env(ECO_SIGNOFF_DIR)] ? $::env(ECO_SIGNOFF_DIR) : "$build_dir/../backend/signoff_full"}]
-set spef_slow $signoff_dir/parasitics/SS.spef
-set spef_fast $signoff_dir/parasitics/FF.spef
-if {[file exists $spef_slow] && [file exists $spef_fast]} {
-  utl::report "eco: parasitics from $signoff_dir"
+# Sign-off's own extraction is read when ECO_SIGNOFF_DIR names a sign-off run
+# of this database, otherwise the kit's rules are applied here.
+set spef_slow ""
+if {[info exists ::env(ECO_SIGNOFF_DIR)]} {
+  set spef_slow $::env(ECO_SIGNOFF_DIR)/parasitics/SS.spef
+  set spef_fast $::env(ECO_SIGNOFF_DIR)/parasitics/FF.spef
+}
+if {$spef_slow ne ""} {
+  utl::report "eco: parasitics from $::env(ECO_SIGNOFF_DIR)"
   read_spef -corner slow $spef_slow
   read_spef -corner fast $spef_fast
 } else {
-  utl::report "eco: no sign-off parasitics, extracting with the kit's rules"
+  utl::report "eco: extracting with the kit's rules"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $build_dir/6_eco_start.spef
@@ -56,7 +58,9 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0} {
   utl::report "eco: nothing to fix, the final database is kept as it is"
   write_db $build_dir/6_eco.odb
   write_def $build_dir/6_eco.def
+  write_verilog $build_dir/6_eco.v
   file copy -force $build_dir/6_final.gds $build_dir/6_eco.gds
+  if {$spef_slow eq ""} { file copy -force $build_dir/6_eco_start.spef $build_dir/6_eco.spef }
   return
 }
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# route.tcl   Global and detailed routing on M2 to M7
+# route.tcl   Global routing on M2 to M7 and repair at global route
 # ------------------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -20,7 +20,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 pin_access
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $build_dir/reports/5_route_congestion.rpt
-write_guides $build_dir/5_route.guide
 
 # ==============================================================================
 # Timing at global route
@@ -57,33 +56,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   set report_stage grt_repair
   source [file join $scripts_dir timing_report.tcl]
 }
+# The guides stay in the database, where detailed routing reads them.
 global_connect
+write_guides $build_dir/5_route.guide
 write_db $build_dir/5_1_grt.odb
 
-# ==============================================================================
-# Detailed route
-# ==============================================================================
-
-set_thread_count 8
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt \
-  -output_maze $build_dir/reports/5_route_maze.log \
-  -drc_report_iter_step 10 -verbose 1
-set_thread_count $::env(NUM_CORES)
-
-check_antennas -report_file $build_dir/reports/5_route_antenna.rpt
-write_db $build_dir/5_route.odb
-file copy -force $::env(SDC_FILE) $build_dir/5_route.sdc
-
-# ==============================================================================
-# Timing on extracted parasitics
-# ==============================================================================
-
-# The extraction drops the router's patches in memory, so it runs only after
-# the database is written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/5_route.spef
-read_spef -corner slow $build_dir/5_route.spef
-read_spef -corner fast $build_dir/5_route.spef
-set report_stage route
-source [file join $scripts_dir timing_report.tcl]
