@@ -223,3 +223,12 @@ settled in the specification and the interfaces document.
      - ``RELEASE`` lasts at least four cycles, and a clock controller must
        register each request once and drive each acknowledge from a register.
      - ``model: seq_protocol``, ``bench: freeze_release``
+   * - 20
+     - Ribs at a fixed pitch over the whole spine put two ribs in the margins
+       beside the SRAM columns. Each held about 100 registers and arrived 50
+       ps ahead of the others, and the buffers that balanced them delayed
+       every rib.
+     - low
+     - Ribs leave the spine at the five SRAM pin channels only (Jonquil-CCU
+       specification, section 10).
+     - ``flow: clock tree``

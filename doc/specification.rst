@@ -577,16 +577,18 @@ The clock cells are SLVT. The root sits just west of the PLL keep-out. The tree
 is a fishbone. The root drives an M6 run along the north band to the middle of
 the block, where an M7 trunk with a double-width rule turns down to the channel
 between the SRAM rows. An M6 spine runs along that channel, and M7 ribs leave
-it to the north and south. The trunk meets the spine at its middle so that both
-halves of the spine are alike. The longest route, from the root to the
+it to the north and south at the five SRAM pin channels only, because ribs in
+the margins carried too few registers and came out early. The trunk meets the
+spine at its middle so that both halves of the spine are alike. The longest route, from the root to the
 southwest corner, is about 405 um. Each clock gate is the leaf driver of its
 gated group and counts as a tree level. The gated nets are listed in the tree
 build and balanced before timing repair. Each SRAM pair has a separate leaf
 driver, sized for a load of about 67 fF against about 25 fF on an ordinary leaf
 (estimates).
 
-The SRAM clock pins are taken from the parent of their registers' leaf driver,
-20 to 40 ps earlier, to meet the SRAM hold requirement without hold buffers. At
+The SRAM clock pins are taken from the tree level that the timer measures 20 to
+40 ps ahead of their write registers, to meet the SRAM hold requirement without
+hold buffers. At
 FF the write registers give about 44 to 50 ps from clock to QN, against 50 ps
 of SRAM hold plus 8 ps of uncertainty, which would leave all 1,480 SRAM inputs
 (20 x 74) 8 to 14 ps short. With the earlier clock the margin becomes 6 to 32
