@@ -25,14 +25,6 @@ lib   = { slow = "views/ccu_pll_ss.lib", typical = "views/ccu_pll_tt.lib", fast 
 model = ["tb/ccu_pll_model.sv"]
 
 # ------------------------------------------------------------------------------
-# Routing
-# ------------------------------------------------------------------------------
-
-[routing]
-top_layer        = "M7"
-top_supply_layer = "M9"
-
-# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
