@@ -137,7 +137,7 @@ set_thread_count 8
 detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
 set_thread_count $::env(NUM_CORES)
 
-set fill_cells [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*_L]
+set fill_cells [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -12,7 +12,7 @@ load_design 5_route
 
 # Every row is filled, since sign-off traces each n-well to a tap through the
 # fill. Decaps are left out so that no new M1 shape meets a routed wire.
-set fill_cells [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*_L]
+set fill_cells [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
