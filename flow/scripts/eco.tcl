@@ -54,7 +54,16 @@ set_case_analysis 0 $test_controls
 utl::report [format "eco: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout misses" \
   [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $electrical_misses]
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0} {
+# Nets left with router violations
+set drc_file $build_dir/reports/5_route_drc.rpt
+if {![file exists $drc_file]} { utl::error FLW 60 "no router report $drc_file" }
+set drc_stream [open $drc_file]
+set drc_nets [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $drc_stream]]]
+close $drc_stream
+set drc_nets [lmap name $drc_nets {string range $name 4 end}]
+utl::report "eco: [llength $drc_nets] nets with router violations: $drc_nets"
+
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0 && ![llength $drc_nets]} {
   utl::report "eco: nothing to fix, the final database is kept as it is"
   write_db $build_dir/6_eco.odb
   write_def $build_dir/6_eco.def
@@ -129,6 +138,17 @@ foreach inst $changed {
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
+# The doubled width of the trunk rule leaves a notched M4 shape at the via
+# stack of a trunk buffer, which the router cannot mend (Rect Only). A net with
+# router violations is routed again without its non-default rule.
+foreach name $drc_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 61 "router report names unknown net $name" }
+  $net setNonDefaultRule NULL
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  dict set touched $name $net
 }
 utl::report "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_eco_congestion.rpt
