@@ -488,8 +488,20 @@ core at 2:1                 296 x 148, width from            43,808
                             (2 x 43,802)^0.5
 ==========================  ===============================  ==============
 
-The outline is fixed at RTL freeze from the cell area of the first synthesis,
-and the fixed figures are entered here from that run.
+The outline is fixed at RTL freeze. The RTL was frozen at commit 073884b, and
+the synthesis of that RTL (40,783 cells, 20,103 um2 of instances with the SRAMs
+and the PLL at the floorplan) fills the fixed core below to 48.0%.
+
+==========================  ==============================
+Item                        Frozen figure
+==========================  ==============================
+die                         293.76 x 149.04 um
+core                        289.44 x 144.72 um (41,888 um2)
+utilization at floorplan    48.0%
+==========================  ==============================
+
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test.
 
 9.2 Arrangement
 ---------------
@@ -596,7 +608,7 @@ ps. The write path pays 20 to 40 ps of its roughly 700 ps of setup slack, and
 the read path gains the same. These figures rest on the typical-only SRAM model
 and are estimates. The offset is intended and is reported beside the skew.
 
-A trial tree is built on the placed trial netlist before RTL freeze.
+A trial tree was built on the placed trial netlist before RTL freeze.
 
 11 Power grid
 =============

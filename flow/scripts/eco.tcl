@@ -63,7 +63,24 @@ close $drc_stream
 set drc_nets [lmap name $drc_nets {string range $name 4 end}]
 utl::report "eco: [llength $drc_nets] nets with router violations: $drc_nets"
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0 && ![llength $drc_nets]} {
+# Lock filter on the raw PLL output. The placer can pull these registers far
+# from the PLL, and their net has no tree, so the slew at their clock pins then
+# breaks the limit. Any of them more than 20 um from the root gate, which sits
+# at the PLL output, moves beside it.
+set dbu       [$block getDbUnitsPerMicron]
+set pll_net   [[[$block findInst u_pll] findITerm CLKOUT] getNet]
+set root_gate [$block findInst u_clock_root.u_root_gate.u_gate]
+lassign [$root_gate getLocation] gate_x gate_y
+set filter {}
+foreach iterm [$pll_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || [$inst getName] eq [$root_gate getName]} continue
+  lassign [$inst getLocation] x y
+  if {abs($x - $gate_x) + abs($y - $gate_y) > 20 * $dbu} { lappend filter $inst }
+}
+utl::report "eco: [llength $filter] lock filter registers far from the root gate"
+
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0 && ![llength $drc_nets] && ![llength $filter]} {
   utl::report "eco: nothing to fix, the final database is kept as it is"
   write_db $build_dir/6_eco.odb
   write_def $build_dir/6_eco.def
@@ -82,6 +99,11 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 
 remove_fillers
 global_route -start_incremental
+
+foreach inst $filter {
+  $inst setLocation [expr {$gate_x - round(8.0 * $dbu)}] $gate_y
+}
+utl::report "eco: [llength $filter] lock filter registers moved beside the root gate"
 unset_case_analysis $test_controls
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_controls
@@ -98,12 +120,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # repair_timing leaves a few hold endpoints in every round. Each one with
 # enough setup slack gets a delay cell right at its pin.
-set mended 0
+# The endpoints are collected first, because a path object does not survive
+# an edit of the netlist.
+set hold_pins {}
 foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   set need [expr {-[get_property $path slack]}]
   if {[get_property $pin is_port] || [get_property $pin slack_max] < 3 * $need} continue
-  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [list $pin] \
+  lappend hold_pins [get_full_name $pin]
+}
+set mended 0
+foreach pin_name $hold_pins {
+  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins $pin_name] \
     -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
   incr mended
 }
@@ -115,7 +143,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] || $inst in $filter} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
