@@ -120,13 +120,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # repair_timing leaves a few hold endpoints in every round. Each one with
 # enough setup slack gets a delay cell right at its pin.
-# The endpoints are collected first, because a path object does not survive
-# an edit of the netlist.
+# Register data pins left with a hold miss are read from the pins' own
+# slacks, since the path objects of find_timing_paths crash get_property once
+# repair_timing has changed the netlist. A delay cell goes only where setup
+# has 60 ps to spare.
 set hold_pins {}
-foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  set need [expr {-[get_property $path slack]}]
-  if {[get_property $pin is_port] || [get_property $pin slack_max] < 3 * $need} continue
+foreach pin [all_registers -data_pins] {
+  set slack [get_property $pin slack_min]
+  if {$slack >= 0 || [get_property $pin slack_max] < 60} continue
   lappend hold_pins [get_full_name $pin]
 }
 set mended 0
