@@ -49,14 +49,14 @@ SIGNOFF_OUT := build/signoff/jonquil_ccu
 checks:
 	status=0; \
 	checks/reset_xcheck.sh || status=1; \
-	DATABASE=$(FLOW_BUILD)/6_eco.odb openroad -exit -no_init checks/vt_share.tcl || status=1; \
-	DATABASE=$(FLOW_BUILD)/6_eco.odb checks/scan_shift.sh || status=1; \
+	DATABASE=$(FLOW_BUILD)/6_final.odb openroad -exit -no_init checks/vt_share.tcl || status=1; \
+	DATABASE=$(FLOW_BUILD)/6_final.odb checks/scan_shift.sh || status=1; \
 	$(MAKE) --no-print-directory clock_report_final || status=1; \
 	$(MAKE) --no-print-directory check_final || status=1; \
 	python3 checks/vdda_drop.py $(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
-signoff: eco views
+signoff: finish views
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

@@ -12,7 +12,7 @@ fail() {
 }
 
 # Inputs and tools
-database=${DATABASE:-build/jonquil_ccu/6_eco.odb}
+database=${DATABASE:-build/jonquil_ccu/6_final.odb}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 models="tb/ccu_pll_model.sv tb/fakeram_256x64_model.sv"
 kit=("$cells"/asap7sc7p5t_{SEQ_RVT_TT_220101,AO_RVT_TT_201020,OA_RVT_TT_201020,INVBUF_RVT_TT_201020,SIMPLE_RVT_TT_201020}.v "$cells/empty.v")

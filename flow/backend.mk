@@ -59,8 +59,8 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/finish.digest
 # ECO on the routed database
 # ==============================================================================
 
-# The ECO stage always runs. With nothing to fix it keeps the final database,
-# and sign-off and the views read its result.
+# The ECO stage is run on its own. Its incremental detailed route does not
+# converge yet, so sign-off and the views read the final database.
 eco: $(FLOW_BUILD)/6_eco.gds
 
 $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/6_final.gds FLOW_FORCE
@@ -78,7 +78,7 @@ $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.gds ;
 
 # Each Liberty view is written in a session of its own, because a session with
 # several corners loaded gives every view the slow clock-to-output.
-VIEW_STAGE ?= 6_eco
+VIEW_STAGE ?= 6_final
 
 views: $(FLOW_BUILD)/$(VIEW_STAGE).gds
 	mkdir -p $(FLOW_BUILD)/views
@@ -95,7 +95,7 @@ views: $(FLOW_BUILD)/$(VIEW_STAGE).gds
 
 # clock_report.tcl reads the stage cts_trial of FLOW_BUILD, so a scratch
 # folder holds a link of that name to the stage to be measured.
-CLOCK_STAGE ?= 6_eco
+CLOCK_STAGE ?= 6_final
 
 clock_report_final: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 	mkdir -p $(BACKEND_SCRATCH)/clock_$(CLOCK_STAGE)/reports
@@ -104,7 +104,7 @@ clock_report_final: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 	  $(FLOW_ORFS) FLOW_BUILD=$(BACKEND_SCRATCH)/clock_$(CLOCK_STAGE) run \
 	  RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)
 
-signoff_run: $(FLOW_BUILD)/6_eco.gds
+signoff_run: $(FLOW_BUILD)/6_final.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 	  --out $(BACKEND_SCRATCH)/signoff_full
 
