@@ -52,7 +52,7 @@ checks:
 	DATABASE=$(FLOW_BUILD)/6_final.odb openroad -exit -no_init checks/vt_share.tcl || status=1; \
 	DATABASE=$(FLOW_BUILD)/6_final.odb checks/scan_shift.sh || status=1; \
 	$(MAKE) --no-print-directory clock_report_final || status=1; \
-	$(MAKE) --no-print-directory check_final || status=1; \
+	$(MAKE) --no-print-directory check_routed || status=1; \
 	python3 checks/vdda_drop.py $(SIGNOFF_OUT) || status=1; \
 	exit $$status
 

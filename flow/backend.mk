@@ -9,7 +9,7 @@ VIEW_CORNERS     = SS TT FF
 
 BACKEND_OPENROAD = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: cts route finish eco views signoff_run clock_report_final
+.PHONY: cts route finish eco views signoff_run clock_report_final check_routed
 
 # ==============================================================================
 # Clock tree
@@ -64,7 +64,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/finish.digest
 eco: $(FLOW_BUILD)/6_eco.gds
 
 $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/6_final.gds FLOW_FORCE
-	$(call flow_digest,$< $(FLOW_BUILD)/6_final.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/stream_gds.py,$(FLOW_KEYS))
+	$(call flow_digest,$< $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/stream_gds.py,$(FLOW_KEYS))
 
 $(FLOW_BUILD)/6_eco.gds: $(FLOW_BUILD)/eco.digest
 	$(call BACKEND_OPENROAD,eco,6_eco)
@@ -103,6 +103,11 @@ clock_report_final: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 	CLOCK_SPEF=$(FLOW_BUILD)/$(CLOCK_STAGE).spef \
 	  $(FLOW_ORFS) FLOW_BUILD=$(BACKEND_SCRATCH)/clock_$(CLOCK_STAGE) run \
 	  RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)
+
+# The floorplan and scan check on the final database. It is kept here, since
+# flow.mk is an input of every stage's digest.
+check_routed: $(FLOW_BUILD)/6_final.odb
+	CHECK_STAGE=6_final $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_routed
 
 signoff_run: $(FLOW_BUILD)/6_final.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \

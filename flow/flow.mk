@@ -135,8 +135,8 @@ clock_report: $(FLOW_BUILD)/cts_trial.odb
 check_floorplan: $(FLOW_BUILD)/global_place.odb
 	CHECK_STAGE=global_place $(call FLOW_OPENROAD,check_floorplan)
 
-check_final: $(FLOW_BUILD)/6_final.odb
-	CHECK_STAGE=6_final $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final
+check_final: $(FLOW_BUILD)/6_eco.odb
+	CHECK_STAGE=6_eco $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final
 
 ci_flow: $(FLOW_BUILD)/global_place.odb
 	CHECK_STAGE=global_place $(call FLOW_OPENROAD,check_floorplan)

@@ -13,25 +13,19 @@ set block [ord::get_db_block]
 # Parasitics
 # ==============================================================================
 
-# Sign-off's own extraction is read when ECO_SIGNOFF_DIR names a sign-off run
-# of this database, otherwise the kit's rules are applied here.
-set spef_slow ""
+# The session reads parasitics and never extracts them, because extraction
+# drops the router's patches in memory and the incremental route then starts
+# from a damaged layout. Sign-off's own are read when ECO_SIGNOFF_DIR names
+# a sign-off run of this database, else those that the finish stage wrote.
+set spef_slow $build_dir/6_final.spef
+set spef_fast $build_dir/6_final.spef
 if {[info exists ::env(ECO_SIGNOFF_DIR)]} {
   set spef_slow $::env(ECO_SIGNOFF_DIR)/parasitics/SS.spef
   set spef_fast $::env(ECO_SIGNOFF_DIR)/parasitics/FF.spef
 }
-if {$spef_slow ne ""} {
-  utl::report "eco: parasitics from $::env(ECO_SIGNOFF_DIR)"
-  read_spef -corner slow $spef_slow
-  read_spef -corner fast $spef_fast
-} else {
-  utl::report "eco: extracting with the kit's rules"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $build_dir/6_eco_start.spef
-  read_spef -corner slow $build_dir/6_eco_start.spef
-  read_spef -corner fast $build_dir/6_eco_start.spef
-}
+utl::report "eco: parasitics from $spef_slow and $spef_fast"
+read_spef -corner slow $spef_slow
+read_spef -corner fast $spef_fast
 set report_stage eco_start
 source [file join $scripts_dir timing_report.tcl]
 
@@ -86,7 +80,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0 && ![llengt
   write_def $build_dir/6_eco.def
   write_verilog $build_dir/6_eco.v
   file copy -force $build_dir/6_final.gds $build_dir/6_eco.gds
-  if {$spef_slow eq ""} { file copy -force $build_dir/6_eco_start.spef $build_dir/6_eco.spef }
+  file copy -force $build_dir/6_final.spef $build_dir/6_eco.spef
   return
 }
 
