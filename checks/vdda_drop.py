@@ -47,11 +47,12 @@ for number, row in enumerate(rows[1:], start=2):
 if not voltages:
     fail(f"{voltage_file} holds no voltages")
 
-# The feed points sit at the supply, so the highest voltage must be it
+# The file holds the PLL's pins alone, so each must lie below the supply of
+# the sign-off corner
 highest = max(voltages)
 lowest = min(voltages)
-if abs(highest - SUPPLY_V) > 0.001:
-    fail(f"highest voltage {highest:.4f} V is not the {SUPPLY_V} V supply")
+if highest > SUPPLY_V or lowest <= 0.0:
+    fail(f"voltages from {lowest:.4f} to {highest:.4f} V do not fit the {SUPPLY_V} V supply")
 
 drop_mv = 1000.0 * (SUPPLY_V - lowest)
 drop_pct = 100.0 * (SUPPLY_V - lowest) / SUPPLY_V
