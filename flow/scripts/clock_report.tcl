@@ -35,15 +35,17 @@ proc mean {values} { return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$
 # ==============================================================================
 
 # The lock filter runs on the raw PLL output, ahead of the root gate, and is
-# no part of the tree. It is counted apart.
+# no part of the tree. Its registers are those on the PLL output net, and they
+# are counted apart.
 set root_latency [latency [get_pins -of_objects [get_cells -hierarchical *u_dbg_mux*u_mux] -filter "direction == output"]]
+set pll_net  [get_nets -of_objects [get_pins u_pll/CLKOUT]]
 set registers {}
 set values    {}
 set filter    0
 foreach pin [all_registers -clock dbg_clk -clock_pins -edge_triggered] {
   if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} continue
+  if {[get_full_name [get_nets -of_objects $pin]] eq [get_full_name $pll_net]} { incr filter; continue }
   set value [latency $pin]
-  if {$value < $root_latency} { incr filter; continue }
   lappend registers $pin
   lappend values $value
 }
