@@ -55,7 +55,21 @@ Pass   Minutes     Violations
 =====  ==========  ============
 0      24.3        14,856
 1      28.4        2,075
+2                  1,321
+3                  63
+4                  16
+5 on               6, then 3
+39                 0
 =====  ==========  ============
+
+The whole detailed route took 105.9 minutes. From the fourth pass on, three
+Rect Only markers on M4 of ``clock_trunk_down`` stayed for 34 passes, where
+the doubled width of the trunk rule meets a buffer's via stack, until a
+stubborn-tiles pass cleared them. Sign-off's drc then found four M4.W.3
+markers at the same place (section 3 of the first sign-off record), so the
+trunk rule must leave M4 at its plain width. Timing with the kit's extraction
+after routing was +9.3 ps of setup at SS and -15.5 ps of hold at FF (TNS
+-281.9 ps).
 
 The first pass's violations by type and layer were as follows.
 
