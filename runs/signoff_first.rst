@@ -66,8 +66,12 @@ drc            M4.W.3, 4 markers at (147.5, 136.9)                       the tru
                                                                          trunk buffer's via stack, an even multiple
 drc            M9.W.5, 19 markers                                        the 16 um bump pads drawn on M9 exceed its
                                                                          2 um maximum width
-record         no runs/signoff.csv                                       the first run; a run with ``--record`` follows
+record         no runs/signoff.csv                                       the first run; a second run of the same
+                                                                         database with ``--record`` wrote it
 =============  ========================================================  ================================================
+
+A second run on the same database with ``--record`` wrote ``runs/signoff.csv``
+and gave 23 passes, with drc, slack, clocks and electrical failing as before.
 
 3 Own checks
 ============

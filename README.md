@@ -17,7 +17,9 @@ checkout to GDS and through the whole sign-off command in both modes at SS, TT
 and FF (runs/signoff_first.rst). Its verdict was SIGNOFF FAIL: 20 checks
 passed, and slack (shift-mode hold), electrical, clocks (the lock filter's
 clock slew), drc (the 16 um bump pads on M9 and the trunk rule on M4) and
-record failed. Each miss is in `signoff/pending` with its figure and cause. The ECO
+record failed. A second run of the same database with `--record` wrote
+`runs/signoff.csv`, sign-off's record of the main figures, and gave 23
+passes with the same four misses. Each miss is in `signoff/pending` with its figure and cause. The ECO
 stage on the routed database has not completed.
 
 The RTL is frozen at commit 073884b. The frozen outline is a die of 293.76 x
@@ -100,7 +102,7 @@ every stage.
 - `doc/interface.rst`: ports, registers and every access rule, the basis of the testbench.
 - `doc/design_review.rst`: the review of the plan and of later cases, with the run that covers each.
 - `doc/integration.rst`: notes for chip integration.
-- `runs/`: the table of runs and a record of each run that decided something.
+- `runs/`: the table of runs, a record of each run that decided something, and `signoff.csv`, written by `signoff run --record`.
 
 ## Open items
 
@@ -126,8 +128,6 @@ Open, each in `signoff/pending`:
 - Func hold at FF (-7.4 ps on five port registers), left for the ECO stage,
   whose incremental route has not completed.
 - SRAM clock offset 19.0 to 40.2 ps against 20 to 40 ps.
-- The record of sign-off's figures (`runs/signoff.csv`), if a run with
-  `--record` has not been committed.
 - The locked `cells = 100000`, which sign-off reads as the planned size and so
   allows 150,000 cells against the specification's about 50,000.
 - One mutant survives (`mask_fill` in the packer, whose hold path is taken only
