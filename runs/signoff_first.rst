@@ -72,6 +72,9 @@ record         no runs/signoff.csv                                       the fir
 
 A second run on the same database with ``--record`` wrote ``runs/signoff.csv``
 and gave 23 passes, with drc, slack, clocks and electrical failing as before.
+With the rows now in ``signoff/pending``, a run of those four checks and
+record on the same database (c00003f) gave OPEN for the four and a pass for
+record.
 
 3 Own checks
 ============
