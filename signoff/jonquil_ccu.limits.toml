@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000
+cells = 41000                       # planned size at COMPRESS_BYTES 32, corrected at RTL freeze
 
 [limits]
 ir_drop_pct = 3                     # VDD and VSS; VDDA has 2%, measured by the project
@@ -106,3 +106,9 @@ min    = 1000
 [[goal]]
 figure = "bench_stop_ack_to_req_cycles"
 max    = 4
+
+# Frozen outline: die 293.76 x 149.04 um, 48% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min    = 43700
+max    = 43800
