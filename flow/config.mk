@@ -15,7 +15,9 @@ export PLATFORM             = asap7
 
 RTL_FILES                  := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)
 export VERILOG_FILES        = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
-export SDC_FILE             = $(PROJECT_DIR)/flow/sdc/jonquil_ccu_func.sdc
+# The flow repairs both modes from one merged file. Sign-off reads the mode
+# files of flow/sdc.
+export SDC_FILE             = $(PROJECT_DIR)/flow/sdc/jonquil_ccu_flow.sdc
 
 PLL_VIEWS                   = $(PROJECT_DIR)/views
 RAM_LEF                     = $(PLATFORM_DIR)/lef/fakeram_256x64.lef

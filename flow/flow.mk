@@ -39,7 +39,7 @@ endef
 
 FLOW_RTL    = $(FLOW_ROOT)/design.json \
               $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
-FLOW_SDC    = $(FLOW_ROOT)/flow/sdc/jonquil_ccu_func.sdc
+FLOW_SDC    = $(FLOW_ROOT)/flow/sdc/jonquil_ccu_flow.sdc
 FLOW_VIEWS  = $(wildcard $(FLOW_ROOT)/views/ccu_pll.lef $(FLOW_ROOT)/views/ccu_pll_*.lib)
 FLOW_CONFIG = $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk $(FLOW_VIEWS)
 FLOW_COMMON = $(FLOW_CONFIG) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SDC)

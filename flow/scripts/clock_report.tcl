@@ -2,6 +2,9 @@
 # clock_report.tcl   Insertion delay, skew and port window at SS
 # ------------------------------------------------------------------------------
 
+# Functional mode alone, since the flow's merged file lets scan_clk reach
+# every tree as well
+set ::env(SDC_FILE) [file normalize [file join [file dirname [info script]] .. sdc jonquil_ccu_func.sdc]]
 set flow_corners {slow}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]

@@ -144,7 +144,9 @@ foreach iterm [$root_net getITerms] {
 }
 utl::report "cts: $moved clock pins spread over [llength $taps] ribs"
 
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk rule doubles spacing only. A doubled width is an even multiple of
+# the M4 minimum, which the deck forbids at the trunk buffers' via stacks.
+create_ndr -name clock_trunk -spacing *2
 foreach net [list [[$root findITerm Y] getNet] [[$corner findITerm Y] getNet] $spine_net] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -185,8 +187,11 @@ foreach tap $taps {
 set taps $rib_roots
 write_db $build_dir/4_cts_tree.odb
 
+# Arrivals are measured with test_mode held low, since scan_clk reaches every
+# tree through the muxes as well and would give the later of the two clocks.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 report_worst_slack -max
 
@@ -335,18 +340,45 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 
+# An SRAM is measured as the clock report does: the mean latency of its
+# writers' clock pins against its own, each midway between early and late.
+proc latency {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
+proc ram_ahead {ram} {
+  set clock_pin [get_pins [$ram getName]/clk]
+  set writers {}
+  foreach pin [get_pins -of_objects [get_cells [$ram getName]] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "clk"} continue
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {[get_property $start is_port]} continue
+      set cell [get_cells -of_objects $start]
+      if {[[sta::sta_to_db_inst $cell] findITerm CLK] eq "NULL"} continue
+      lappend writers [latency [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$writers] / double([llength $writers]) - [latency $clock_pin]}]
+}
+
+proc pair_window {members} {
+  set values [lmap ram $members {ram_ahead $ram}]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# A level is worth about 25 ps. The driver moves one level up while the pair's
+# earliest SRAM is under 24 ps ahead and one level down above 50 ps.
 for {set pass 0} {$pass < 4} {incr pass} {
   set moved 0
   set updated {}
   foreach entry $sram_pairs {
     lassign $entry driver members register_pins levels level
-    set ram_pin "[[lindex $members 0] getName]/clk"
-    set ahead [expr {[mean_arrival $register_pins] - [mean_arrival [list $ram_pin]]}]
-    utl::report [format "cts: SRAM driver %s on %s, %.1f ps ahead of its registers" \
-      [$driver getName] [[lindex $levels $level] getName] $ahead]
+    lassign [pair_window $members] low high
+    utl::report [format "cts: SRAM driver %s on %s, %.1f to %.1f ps ahead of its writers" \
+      [$driver getName] [[lindex $levels $level] getName] $low $high]
     set next $level
-    if {$ahead < 20.0 && $level + 1 < [llength $levels]} { set next [expr {$level + 1}] }
-    if {$ahead > 50.0 && $level > 0} { set next [expr {$level - 1}] }
+    if {$low < 24.0 && $level + 1 < [llength $levels]} { set next [expr {$level + 1}] }
+    if {$high > 50.0 && $level > 0} { set next [expr {$level - 1}] }
     if {$next != $level} {
       set input [$driver findITerm A]
       $input disconnect
@@ -358,8 +390,44 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set sram_pairs $updated
   if {!$moved} break
   estimate_parasitics -placement
-  report_worst_slack -max
 }
+
+# A pair still more than 36 ps ahead gets a small buffer ahead of its driver,
+# worth 10 to 15 ps, and keeps it only if the earliest SRAM stays 24 ps ahead.
+set trims 0
+foreach entry $sram_pairs {
+  lassign $entry driver members
+  for {set step 0} {$step < 2} {incr step} {
+    lassign [pair_window $members] low high
+    if {$high <= 36.0} break
+    set input  [$driver findITerm A]
+    set source [$input getNet]
+    lassign [$driver getLocation] x y
+    set trim [new_buffer $delay_buffer clock_sram_trim_$trims $source clock_sram_trim_net_$trims \
+                [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]]
+    $input disconnect
+    $input connect [[$trim findITerm Y] getNet]
+    estimate_parasitics -placement
+    lassign [pair_window $members] trimmed_low trimmed_high
+    if {$trimmed_low < 24.0} {
+      set trim_net [[$trim findITerm Y] getNet]
+      $input disconnect
+      $input connect $source
+      [$trim findITerm A] disconnect
+      odb::dbInst_destroy $trim
+      odb::dbNet_destroy $trim_net
+      estimate_parasitics -placement
+      break
+    }
+    incr trims
+  }
+  lassign [pair_window $members] low high
+  utl::report [format "cts: SRAM driver %s, %.1f to %.1f ps ahead of its writers" [$driver getName] $low $high]
+}
+utl::report "cts: $trims trim buffers ahead of the SRAM drivers"
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
 
 # ==============================================================================
 # Forwarded clock
@@ -369,6 +437,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # its wire, comes closest to the mean register arrival.
 set all_sinks [concat {*}$rib_sinks]
 set register_mean [mean_arrival $all_sinks]
+set port      [$block findBTerm dbg_clk_out]
 set port_box  [$port getBBox]
 set port_x    [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set port_y    [expr {min([$port_box yMin] / double($dbu), [$core yMax] / double($dbu) - 1.0)}]
@@ -393,6 +462,122 @@ detailed_placement
 check_placement -verbose
 
 # ==============================================================================
+# scan_clk to the trees
+# ==============================================================================
+
+# In shift mode scan_clk enters the debug tree at the mux beside the PLL and
+# the APB tree at its own mux near the west edge. Every chain and data path
+# between the trees is timed then, so the APB leg is delayed until both trees
+# see scan_clk at the same time, and the long leg to the PLL gets repeaters.
+proc scan_clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      if {"scan_clk" in [lmap bterm [$net getBTerms] {$bterm getName}]} { return $iterm }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+  utl::error FLW 62 "no scan_clk input found on [$inst getName]"
+}
+
+proc net_source_xy {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} { return [[$driver getInst] getLocation] }
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc insert_ahead {pin master name} {
+  global dbu
+  set source [$pin getNet]
+  lassign [[$pin getInst] getLocation] x y
+  set cell [new_buffer $master $name $source ${name}_net [expr {$x / double($dbu) - 1.5}] [expr {$y / double($dbu)}]]
+  $pin disconnect
+  $pin connect [[$cell findITerm Y] getNet]
+  return $cell
+}
+
+proc remove_ahead {pin cell} {
+  set source [[$cell findITerm A] getNet]
+  set net [[$cell findITerm Y] getNet]
+  $pin disconnect
+  $pin connect $source
+  [$cell findITerm A] disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+}
+
+set dbg_scan_pin [scan_clock_pin $mux]
+set apb_scan_pin [scan_clock_pin $apb_mux]
+
+# Repeaters every 70 um or less along the leg to the debug mux
+set scan_source [$dbg_scan_pin getNet]
+lassign [net_source_xy $scan_source] from_x from_y
+lassign [[$dbg_scan_pin getInst] getLocation] to_x to_y
+set span_x [expr {($to_x - $from_x) / double($dbu)}]
+set span_y [expr {($to_y - $from_y) / double($dbu)}]
+set length [expr {abs($span_x) + abs($span_y)}]
+set repeaters [expr {int($length / 70.0)}]
+set previous $scan_source
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set along [expr {$length * $index / ($repeaters + 1.0)}]
+  if {$along <= abs($span_x)} {
+    set x [expr {$from_x / double($dbu) + ($span_x < 0 ? -$along : $along)}]
+    set y [expr {$from_y / double($dbu)}]
+  } else {
+    set x [expr {$to_x / double($dbu)}]
+    set y [expr {$from_y / double($dbu) + ($span_y < 0 ? -1 : 1) * ($along - abs($span_x))}]
+  }
+  set repeater [new_buffer BUFx12f_ASAP7_75t_SL scan_clock_repeater_$index $previous scan_clock_leg_$index $x $y]
+  set previous [[$repeater findITerm Y] getNet]
+}
+if {$repeaters} {
+  $dbg_scan_pin disconnect
+  $dbg_scan_pin connect $previous
+}
+utl::report [format "cts: scan_clk leg to the debug mux %.0f um, %d repeaters" $length $repeaters]
+detailed_placement
+
+# Delay cells ahead of the APB mux, largest first, while the APB tree is more
+# than 8 ps early and the next cell does not make it more than 8 ps late
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+set apb_sinks [tree_sinks $apb_net]
+proc scan_gap {} {
+  global all_sinks apb_sinks
+  estimate_parasitics -placement
+  return [expr {[mean_arrival $all_sinks] - [mean_arrival $apb_sinks]}]
+}
+set gap [scan_gap]
+utl::report [format "cts: scan_clk reaches the APB tree %.1f ps before the debug tree" $gap]
+set balance_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
+set added 0
+while {$gap > 8.0 && $added < 24} {
+  set placed 0
+  foreach master $balance_cells {
+    set cell [insert_ahead $apb_scan_pin $master scan_clock_delay_$added]
+    set trial [scan_gap]
+    if {$trial >= -8.0} {
+      set gap $trial
+      set placed 1
+      break
+    }
+    remove_ahead $apb_scan_pin $cell
+  }
+  if {!$placed} break
+  incr added
+}
+utl::report [format "cts: %d delay cells on the APB scan_clk leg, %.1f ps left" $added $gap]
+unset_case_analysis [get_ports test_mode]
+detailed_placement
+check_placement -verbose
+
+# ==============================================================================
 # Timing repair with the tree
 # ==============================================================================
 
@@ -403,13 +588,7 @@ estimate_parasitics -placement
 set report_stage cts_tree
 source [file join $scripts_dir timing_report.tcl]
 
-# scan_en and test_mode are constants in both modes, so no repair buffers
-# them, although their slew reaches 2.5 ns and spreads into the clock root
-# mux. They are freed from case analysis for the electrical repair.
-set test_controls [get_ports {scan_en test_mode}]
-unset_case_analysis $test_controls
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 $test_controls
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
@@ -421,7 +600,7 @@ set delay_cells  [get_lib_cells */HB*xp67_ASAP7_75t_R]
 set_dont_use $fast_buffers
 unset_dont_use $delay_cells
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
 unset_dont_use $fast_buffers
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -237,6 +237,15 @@ foreach pattern {*u_dbg_mux*u_mux *u_dbg_mux*u_select *u_root_gate*u_gate} {
 }
 
 # ==============================================================================
+# Tie cells
+# ==============================================================================
+
+# Synthesis leaves one TIEHI for every unused set input, about 70 pins spread
+# over the die, so each load gets a tie cell of its own.
+set tie_cell [lindex [get_lib_cells TIEHIx1_ASAP7_75t_L] 0]
+repair_tie_fanout -separation 0.5 [get_name [get_property $tie_cell library]]/TIEHIx1_ASAP7_75t_L/H
+
+# ==============================================================================
 # Checks and scan flops
 # ==============================================================================
 

@@ -23,6 +23,43 @@ global_placement -timing_driven -routability_driven -density 0.50 \
 write_db $build_dir/global_place_cells.odb
 
 # ==============================================================================
+# Lock filter fence
+# ==============================================================================
+
+# The lock filter runs on the raw PLL output, which has no tree and may carry
+# 30 fF. Its registers are fenced just west of the root gate, so that their
+# clock wire stays short. The fence is set after global placement, which
+# diverged on a region of eleven cells.
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set root_gate [sta::sta_to_db_inst [lindex [get_cells -hierarchical *u_root_gate*u_gate] 0]]
+set gate_box  [$root_gate getBBox]
+set core      [$block getCoreArea]
+set site      [expr {round(0.054 * $dbu)}]
+set row       [expr {round(0.27 * $dbu)}]
+set fence_x1  [expr {[$gate_box xMin] - 19 * $site}]
+set fence_x0  [expr {$fence_x1 - 160 * $site}]
+set fence_y0  [expr {max([$core yMin], [$gate_box yMin] - 12 * $row)}]
+set fence_y1  [expr {min([$core yMax], $fence_y0 + 24 * $row)}]
+set filter_region [odb::dbRegion_create $block lock_filter]
+$filter_region setRegionType EXCLUSIVE
+odb::dbBox_create $filter_region $fence_x0 $fence_y0 $fence_x1 $fence_y1
+set filter_group [odb::dbGroup_create $filter_region lock_filter]
+
+set pll_clock [[[$block findInst u_pll] findITerm CLKOUT] getNet]
+set filter_count 0
+foreach iterm [$pll_clock getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || $inst eq $root_gate} continue
+  $filter_group addInst $inst
+  $inst setLocation [expr {($fence_x0 + $fence_x1) / 2}] [expr {($fence_y0 + $fence_y1) / 2}]
+  incr filter_count
+}
+utl::report [format "place: %d lock filter registers fenced at (%.2f %.2f) to (%.2f %.2f)" $filter_count \
+  [expr {$fence_x0 / double($dbu)}] [expr {$fence_y0 / double($dbu)}] \
+  [expr {$fence_x1 / double($dbu)}] [expr {$fence_y1 / double($dbu)}]]
+
+# ==============================================================================
 # Scan chains and legalization
 # ==============================================================================
 

@@ -8,6 +8,32 @@ source $::env(FASTROUTE_TCL)
 estimate_parasitics -placement
 
 # ==============================================================================
+# Port buffers
+# ==============================================================================
+
+# Every data port meets one buffer at its pin. Clock ports feed their muxes
+# directly, and dbg_clk_out gets its driver in the clock tree stage.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net  [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+  if {$name in {apb_pclk pll_ref_clk scan_clk dbg_clk_out}} continue
+  if {![llength [$net getITerms]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$die xMin] + $dbu), [$die xMax] - 3 * $dbu) / double($dbu)}]
+  set y [expr {min(max([$box yMin], [$die yMin] + $dbu), [$die yMax] - 2 * $dbu) / double($dbu)}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+    -location [list $x $y] -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+  incr port_buffers
+}
+utl::report "place: $port_buffers port buffers"
+detailed_placement
+
+# ==============================================================================
 # Electrical repair
 # ==============================================================================
 

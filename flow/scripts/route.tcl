@@ -30,22 +30,24 @@ set report_stage grt
 source [file join $scripts_dir timing_report.tcl]
 
 # Repair only what global routing shows, then patch the routes of the cells
-# that moved.
+# that moved. Hold is repaired whenever less than 8 ps is left, since the
+# fast corner lost a few picoseconds more between global route and the
+# extracted layout in the first full run.
 set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold_slack  [sta::worst_slack_scene [sta::find_scene fast] min]
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 8e-12} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin 5 -repair_tns 100
   }
-  if {$hold_slack < 0} {
+  if {$hold_slack < 8e-12} {
     # Hold buffers from RVT, delay cells freed
     set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL */HB*_ASAP7_75t_L */HB*_ASAP7_75t_SL}]
     set delay_cells  [get_lib_cells */HB*xp67_ASAP7_75t_R]
     set_dont_use $fast_buffers
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 20
+    repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 20
     unset_dont_use $fast_buffers
     set_dont_use $::env(DONT_USE_CELLS)
   }
