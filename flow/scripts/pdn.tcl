@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# pdn.tcl   Power grid, PLL supply and bump pads
+# pdn.tcl   Power grid, PLL supply and supply pins
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -25,7 +25,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # VDD bumps stand on a 50 um grid whose origin is the centre of the PLL, and
 # that site carries VDDA. VSS bumps take the same grid moved 25 um in x and y.
-# A site is used when its 16 um pad lies inside the die.
+# A site is used when a 16 um pad there lies inside the die.
 set bump_pitch 50.0
 set pad_size   16.0
 set die        [$block getDieArea]
@@ -216,13 +216,20 @@ foreach shift {-5.2 0.0 5.2} {
 utl::report "pll supply: [llength [dict get $straps VDDA]] VDDA and [llength [dict get $straps VSS]] VSS M8 straps, $vias vias"
 
 # ==============================================================================
-# Bump pads
+# Supply pins and bump sites
 # ==============================================================================
 
-# Each bump lands a 16 um pad on M9, and the pads are the block's only supply
-# pins.
-set m9 [[ord::get_db_tech] findLayer M9]
-foreach {net_name sites} [list VDD $vdd_sites VSS $vss_sites VDDA [list $vdda_site]] {
+# The block draws no bump pad, since a 16 um pad breaks the M9 maximum width.
+# Its supply pins are the M8 and M9 straps, so that the abstract shows nothing
+# else on those layers, and the bump sites go to the bump file for the chip,
+# where sign-off feeds the M9 straps under each site.
+set sites [open $build_dir/bump_sites.txt w]
+foreach {net_name net_sites} [list VDD $vdd_sites VSS $vss_sites VDDA [list $vdda_site]] {
+  foreach site $net_sites { puts $sites "$net_name $site" }
+}
+close $sites
+
+foreach net_name {VDD VSS VDDA} {
   set net   [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
   if {$bterm ne "NULL"} {
@@ -233,15 +240,18 @@ foreach {net_name sites} [list VDD $vdd_sites VSS $vss_sites VDDA [list $vdda_si
     $bterm setSigType [$net getSigType]
     $bterm setSpecial
   }
-  foreach site $sites {
-    lassign $site x y
-    set half [expr {$pad_size / 2}]
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $m9 \
-      [expr {round(($x - $half) * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
-      [expr {round(($x + $half) * $dbu)}] [expr {round(($y + $half) * $dbu)}]
-    $pin setPlacementStatus FIRM
+  set pins 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ni [list $m8 $m9]} continue
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $pin setPlacementStatus FIRM
+      incr pins
+    }
   }
+  if {!$pins} { utl::error FLW 32 "$net_name has no M8 or M9 strap for a pin" }
+  utl::report "pins: $pins M8 and M9 straps of $net_name"
 }
 
 # ==============================================================================
