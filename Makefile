@@ -8,7 +8,7 @@ THREADS ?= 4
 
 .PHONY: all ci check early checks signoff lock clean
 
-all: finish
+all: eco
 
 # ------------------------------------------------------------------------------
 # Flow and model fragments
@@ -35,7 +35,10 @@ lock:
 early: $(FLOW_BUILD)/global_place.odb
 	signoff run $(CONFIG) -j $(THREADS) --early $(FLOW_BUILD)/global_place.odb --out build/signoff/early
 
-ci: check ci_flow early
+# The bench and the flow run side by side, which keeps CI near 20 minutes.
+ci:
+	$(MAKE) --no-print-directory -j2 check ci_flow
+	$(MAKE) --no-print-directory early
 	checks/reset_xcheck.sh
 	DATABASE=$(FLOW_BUILD)/global_place.odb openroad -exit -no_init checks/vt_share.tcl
 
@@ -49,14 +52,14 @@ SIGNOFF_OUT := build/signoff/jonquil_ccu
 checks:
 	status=0; \
 	checks/reset_xcheck.sh || status=1; \
-	DATABASE=$(FLOW_BUILD)/6_final.odb openroad -exit -no_init checks/vt_share.tcl || status=1; \
-	DATABASE=$(FLOW_BUILD)/6_final.odb checks/scan_shift.sh || status=1; \
+	DATABASE=$(FLOW_BUILD)/6_eco.odb openroad -exit -no_init checks/vt_share.tcl || status=1; \
+	DATABASE=$(FLOW_BUILD)/6_eco.odb checks/scan_shift.sh || status=1; \
 	$(MAKE) --no-print-directory clock_report_final || status=1; \
 	$(MAKE) --no-print-directory check_routed || status=1; \
 	python3 checks/vdda_drop.py $(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
-signoff: finish views
+signoff: eco views
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

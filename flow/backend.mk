@@ -59,8 +59,9 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/finish.digest
 # ECO on the routed database
 # ==============================================================================
 
-# The ECO stage is run on its own. Its incremental detailed route does not
-# converge yet, so sign-off and the views read the final database.
+# The ECO stage repairs what is left on the routed database. Sign-off, the
+# views and the own checks read its output, which is a copy of the final
+# database when nothing is left to repair.
 eco: $(FLOW_BUILD)/6_eco.gds
 
 $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/6_final.gds FLOW_FORCE
@@ -77,17 +78,55 @@ $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.gds ;
 # ==============================================================================
 
 # Each Liberty view is written in a session of its own, because a session with
-# several corners loaded gives every view the slow clock-to-output.
-VIEW_STAGE ?= 6_final
+# several corners loaded gives every view the slow clock-to-output. Each mode's
+# standalone constraints are written at each corner, since the register that
+# a port budget refers to can differ between corners.
+VIEW_STAGE     ?= 6_eco
+VIEW_MODES      = func shift
+VIEW_DIR        = $(FLOW_BUILD)/views
+SIGNOFF_TIMING ?= $(FLOW_ROOT)/build/signoff/jonquil_ccu/timing
+PLL_HANDOFF     = $(FLOW_ROOT)/views/ccu_pll.lef $(FLOW_ROOT)/views/ccu_pll_ss.lib \
+                  $(FLOW_ROOT)/views/ccu_pll_tt.lib $(FLOW_ROOT)/views/ccu_pll_ff.lib \
+                  $(FLOW_ROOT)/tb/ccu_pll_model.sv
+
+.PHONY: views_check views_compare views_pins
 
 views: $(FLOW_BUILD)/$(VIEW_STAGE).gds
-	mkdir -p $(FLOW_BUILD)/views
+	mkdir -p $(VIEW_DIR)
+	VIEW_STAGE=$(VIEW_STAGE) $(call BACKEND_OPENROAD,views_abstract,views_abstract)
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) \
 	    $(call BACKEND_OPENROAD,views,views_$$corner) || exit 1; \
+	  for mode in $(VIEW_MODES); do \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_STAGE=$(VIEW_STAGE) \
+	      $(call BACKEND_OPENROAD,views_sdc,views_sdc_$${mode}_$$corner) || exit 1; \
+	  done; \
 	done
-	cp $(FLOW_BUILD)/$(VIEW_STAGE).gds $(FLOW_BUILD)/views/jonquil_ccu.gds
-	cp $(FLOW_ROOT)/flow/sdc/jonquil_ccu_func.sdc $(FLOW_ROOT)/flow/sdc/jonquil_ccu_shift.sdc $(FLOW_BUILD)/views/
+	cp $(FLOW_BUILD)/$(VIEW_STAGE).gds $(VIEW_DIR)/jonquil_ccu.gds
+	cp $(PLL_HANDOFF) $(VIEW_DIR)/
+	$(MAKE) --no-print-directory views_check
+
+# The abstract against the placed pins, and each standalone constraint file
+# read on the handed-off netlist in a fresh session.
+views_check:
+	VIEW_STAGE=$(VIEW_STAGE) $(call BACKEND_OPENROAD,views_check_lef,views_check_lef)
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_DIR=$(VIEW_DIR) \
+	      $(call BACKEND_OPENROAD,views_check_sdc,views_check_sdc_$${mode}_$$corner) || exit 1; \
+	  done; \
+	done
+
+# Port slacks of the SS and FF models against sign-off's, as a text table in
+# the views folder. SIGNOFF_TIMING names the timing folder of a sign-off run.
+views_compare:
+	VIEW_DIR=$(VIEW_DIR) SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+	  $(call BACKEND_OPENROAD,views_compare,views_compare)
+
+# Rewrites the generated pin tables of the integration notes.
+views_pins:
+	VIEW_DIR=$(VIEW_DIR) DOC_FILE=$(FLOW_ROOT)/doc/integration.rst \
+	  $(call BACKEND_OPENROAD,views_pins,views_pins)
 
 # ==============================================================================
 # Clock targets and sign-off
@@ -95,7 +134,7 @@ views: $(FLOW_BUILD)/$(VIEW_STAGE).gds
 
 # clock_report.tcl reads the stage cts_trial of FLOW_BUILD, so a scratch
 # folder holds a link of that name to the stage to be measured.
-CLOCK_STAGE ?= 6_final
+CLOCK_STAGE ?= 6_eco
 
 clock_report_final: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 	mkdir -p $(BACKEND_SCRATCH)/clock_$(CLOCK_STAGE)/reports
@@ -104,12 +143,12 @@ clock_report_final: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 	  $(FLOW_ORFS) FLOW_BUILD=$(BACKEND_SCRATCH)/clock_$(CLOCK_STAGE) run \
 	  RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)
 
-# The floorplan and scan check on the final database. It is kept here, since
-# flow.mk is an input of every stage's digest.
-check_routed: $(FLOW_BUILD)/6_final.odb
-	CHECK_STAGE=6_final $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_routed
+# The floorplan and scan check on the database that sign-off reads. It is kept
+# here, since flow.mk is an input of every stage's digest.
+check_routed: $(FLOW_BUILD)/6_eco.odb
+	CHECK_STAGE=6_eco $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_routed
 
-signoff_run: $(FLOW_BUILD)/6_final.gds
+signoff_run: $(FLOW_BUILD)/6_eco.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 	  --out $(BACKEND_SCRATCH)/signoff_full
 

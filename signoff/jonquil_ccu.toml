@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/jonquil_ccu/synth/1_synth.v"
-odb   = "build/jonquil_ccu/6_final.odb"
-gds   = "build/jonquil_ccu/6_final.gds"
+odb   = "build/jonquil_ccu/6_eco.odb"
+gds   = "build/jonquil_ccu/6_eco.gds"
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco.tcl   Timing and slew repair on the routed database
+# eco.tcl   Timing and electrical repair on the routed database
 # ------------------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -35,20 +35,12 @@ source [file join $scripts_dir timing_report.tcl]
 
 set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold_slack  [sta::worst_slack_scene [sta::find_scene fast] min]
-
-# scan_en and test_mode are constants in both modes, so no repair buffers
-# them, although their slew reaches 2.5 ns and spreads into the clock root
-# mux. They are freed from case analysis while electrical rules are checked
-# and repaired.
-set test_controls [get_ports {scan_en test_mode}]
-unset_case_analysis $test_controls
 tee -variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set electrical_misses [regexp -all -line {VIOLATED} $electrical]
-set_case_analysis 0 $test_controls
 utl::report [format "eco: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout misses" \
   [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $electrical_misses]
 
-# Nets left with router violations
+# Nets that the router report names
 set drc_file $build_dir/reports/5_route_drc.rpt
 if {![file exists $drc_file]} { utl::error FLW 60 "no router report $drc_file" }
 set drc_stream [open $drc_file]
@@ -57,28 +49,12 @@ close $drc_stream
 set drc_nets [lmap name $drc_nets {string range $name 4 end}]
 utl::report "eco: [llength $drc_nets] nets with router violations: $drc_nets"
 
-# Lock filter on the raw PLL output. The placer can pull these registers far
-# from the PLL, and their net has no tree, so the slew at their clock pins then
-# breaks the limit. Any of them more than 20 um from the root gate, which sits
-# at the PLL output, moves beside it.
-set dbu       [$block getDbUnitsPerMicron]
-set pll_net   [[[$block findInst u_pll] findITerm CLKOUT] getNet]
-set root_gate [$block findInst u_clock_root.u_root_gate.u_gate]
-lassign [$root_gate getLocation] gate_x gate_y
-set filter {}
-foreach iterm [$pll_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock] || [$inst getName] eq [$root_gate getName]} continue
-  lassign [$inst getLocation] x y
-  if {abs($x - $gate_x) + abs($y - $gate_y) > 20 * $dbu} { lappend filter $inst }
-}
-utl::report "eco: [llength $filter] lock filter registers far from the root gate"
-
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0 && ![llength $drc_nets] && ![llength $filter]} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0 && ![llength $drc_nets]} {
   utl::report "eco: nothing to fix, the final database is kept as it is"
   write_db $build_dir/6_eco.odb
   write_def $build_dir/6_eco.def
   write_verilog $build_dir/6_eco.v
+  file copy -force $::env(SDC_FILE) $build_dir/6_eco.sdc
   file copy -force $build_dir/6_final.gds $build_dir/6_eco.gds
   file copy -force $build_dir/6_final.spef $build_dir/6_eco.spef
   return
@@ -88,22 +64,20 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0 && ![llengt
 # Repair
 # ==============================================================================
 
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+set masters_before [dict create]
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+set pins_before [dict create]
+foreach net [$block getNets] { dict set pins_before [$net getName] [llength [$net getITerms]] }
 
 remove_fillers
 global_route -start_incremental
 
-foreach inst $filter {
-  $inst setLocation [expr {$gate_x - round(8.0 * $dbu)}] $gate_y
-}
-utl::report "eco: [llength $filter] lock filter registers moved beside the root gate"
-unset_case_analysis $test_controls
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 $test_controls
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
 }
+
+# Hold buffers from RVT, delay cells freed
 set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL */HB*_ASAP7_75t_L */HB*_ASAP7_75t_SL}]
 set delay_cells  [get_lib_cells */HB*xp67_ASAP7_75t_R]
 set_dont_use $fast_buffers
@@ -112,12 +86,10 @@ repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
 unset_dont_use $fast_buffers
 set_dont_use $::env(DONT_USE_CELLS)
 
-# repair_timing leaves a few hold endpoints in every round. Each one with
-# enough setup slack gets a delay cell right at its pin.
-# Register data pins left with a hold miss are read from the pins' own
-# slacks, since the path objects of find_timing_paths crash get_property once
-# repair_timing has changed the netlist. A delay cell goes only where setup
-# has 60 ps to spare.
+# repair_timing leaves a few hold endpoints in every round. Register data
+# pins left with a hold miss are read from the pins' own slacks, since the
+# path objects of find_timing_paths crash get_property once repair_timing has
+# changed the netlist. A delay cell goes only where setup has 60 ps to spare.
 set hold_pins {}
 foreach pin [all_registers -data_pins] {
   set slack [get_property $pin slack_min]
@@ -132,13 +104,17 @@ foreach pin_name $hold_pins {
 }
 utl::report "eco: $mended delay cells at hold endpoints"
 
+# ==============================================================================
+# Legalization
+# ==============================================================================
+
 # Only new and resized cells may move, so the cells left alone are locked
 # while the placement is legalized.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] || $inst in $filter} {
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -150,8 +126,12 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 utl::report "eco: [llength $changed] cells added or resized"
 
-# Nets whose pins were added, resized or moved lose their wires and are
-# routed again.
+# ==============================================================================
+# Nets routed again
+# ==============================================================================
+
+# A net is routed again when it reaches a new or resized cell, when its pin
+# count changed, or when the router report names it.
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -159,26 +139,158 @@ foreach inst $changed {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    dict set touched $name $net
+  }
 }
-
-# The doubled width of the trunk rule leaves a notched M4 shape at the via
-# stack of a trunk buffer, which the router cannot mend (Rect Only). A net with
-# router violations is routed again without its non-default rule.
 foreach name $drc_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} { utl::error FLW 61 "router report names unknown net $name" }
-  $net setNonDefaultRule NULL
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   dict set touched $name $net
 }
-utl::report "eco: [dict size $touched] nets routed again"
+
+# Outlines of the new and resized cells, 0.1 um wider at each side and
+# 0.02 um taller, hashed into 2 um bins
+set bin    2000
+set halo_x 100
+set halo_y 20
+set cell_bins [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $halo_x}]
+  set y1 [expr {[$box yMin] - $halo_y}]
+  set x2 [expr {[$box xMax] + $halo_x}]
+  set y2 [expr {[$box yMax] + $halo_y}]
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+      dict lappend cell_bins $bx,$by [list $x1 $y1 $x2 $y2]
+    }
+  }
+}
+
+proc overlaps_changed_cell {x1 y1 x2 y2} {
+  global bin cell_bins
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+      if {![dict exists $cell_bins $bx,$by]} continue
+      foreach box [dict get $cell_bins $bx,$by] {
+        lassign $box cx1 cy1 cx2 cy2
+        if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
+# The wires of every other net are held as special wiring while the router
+# runs. A routed database otherwise makes the router take its first three
+# passes as incremental ones: each one walks every tile of the die with every
+# net loaded, as long and as large as a full route, and cannot move the old
+# wires that block a new cell's pins. A net whose M1, V1 or M2 shapes lie on
+# or beside a new or resized cell is routed again instead, since those shapes
+# take that cell's pin access.
+set pin_layers [list [[$block getTech] findLayer M1] [[$block getTech] findLayer M2]]
+set path_itr   [odb::new_dbWirePathItr]
+set wire_path  [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+
+proc wire_shapes {net} {
+  global path_itr wire_path path_shape
+  set shapes {}
+  $path_itr begin [$net getWire]
+  while {[$path_itr getNextPath $wire_path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        lappend shapes [list via $via [$via getBottomLayer] $box {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list rect [$shape getTechLayer] [$shape getTechLayer] $box]
+      }
+    }
+  }
+  return $shapes
+}
+
+set near_cells 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+  foreach shape [wire_shapes $net] {
+    if {[lindex $shape 2] ni $pin_layers} continue
+    if {[overlaps_changed_cell {*}[lindex $shape 3]]} {
+      dict set touched [$net getName] $net
+      incr near_cells
+      break
+    }
+  }
+}
+utl::report "eco: $near_cells nets with M1, V1 or M2 shapes on or beside new cells"
+
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_eco_congestion.rpt
 
-set_thread_count 8
+# Held nets as special wiring
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set special_wire [odb::dbSWire_create $net ROUTED]
+  foreach shape [wire_shapes $net] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via layer box x y
+      odb::dbSBox_create $special_wire $via $x $y IOWIRE
+    } else {
+      lassign $shape kind layer layer box
+      odb::dbSBox_create $special_wire $layer {*}$box IOWIRE
+    }
+  }
+  $net clearGuides
+  $net setSpecial
+  lappend held $net
+}
+utl::report "eco: [dict size $touched] nets routed again, [llength $held] nets held"
+
+# ==============================================================================
+# Incremental route
+# ==============================================================================
+
+# The router writes its access points back by the pattern index of each cell.
+# With the final route's patterns beside new cells that have none, that write
+# crashes in dbITerm::setAccessPoint once routing is done, so the catalog is
+# cleared and pin access is computed again for every cell.
+set last_pattern -1
+foreach inst [$block getInsts] {
+  set last_pattern [expr {max($last_pattern, [$inst getPinAccessIdx])}]
+  $inst setPinAccessIdx -1
+}
+foreach lib [[$block getDb] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set pattern 0} {$pattern <= $last_pattern} {incr pattern} { $mpin clearPinAccess $pattern }
+      }
+    }
+  }
+}
+foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
+
 detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
-set_thread_count $::env(NUM_CORES)
+
+# Held nets back to plain nets with their own wires
+foreach net $held {
+  foreach special_wire [$net getSWires] { odb::dbSWire_destroy $special_wire }
+  $net clearSpecial
+}
+set unrouted 0
+foreach net $held {
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+if {$unrouted} { utl::error FLW 62 "$unrouted held nets lost their wires in the router" }
 
 set fill_cells [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
 filler_placement $fill_cells
@@ -193,6 +305,7 @@ check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt
 write_db $build_dir/6_eco.odb
 write_def $build_dir/6_eco.def
 write_verilog $build_dir/6_eco.v
+file copy -force $::env(SDC_FILE) $build_dir/6_eco.sdc
 set ::env(STAGE) 6_eco
 exec $::env(PYTHON_EXE) [file join $scripts_dir stream_gds.py] >@ stdout 2>@ stderr
 
