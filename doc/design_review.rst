@@ -12,12 +12,29 @@ Jonquil-CCU design review
 Before design work the plan was checked against the customer's requirements by
 working concrete cases through it and recomputing its budgets. Each row below
 is a case that failed under the plan as first written, with its severity, the
-fix that is now in the specification and the interfaces document, and the run
-that covers it. A ``bench`` name is a run of the testbench, a ``model`` name a
-Murphi model of ``make model``, a ``check`` one of the project's own scripts
-and a ``flow`` name a stage of the flow. Flow rows name a stage whose result is
-recorded in ``runs/``, and ``signoff`` rows wait for the first full sign-off
-run, which has not been made.
+fix that is now in the specification and the interfaces document, and what
+covers it as the repository stands.
+
+The last column uses the names below. A figure in it names the run that made
+it.
+
+==================  ==========================================================
+Name                Meaning
+==================  ==========================================================
+``bench: x``        testbench run ``+test=x``, part of sign-off's bench check
+``model: x``        Murphi model ``formal/x.m`` of ``make model``, with its
+                    broken copies that must fail
+``check: x``        the project's own script ``checks/x``
+``flow: x``         the make target ``x`` of the flow
+``sign-off: x``     the check ``x`` of the sign-off command
+==================  ==========================================================
+
+Every bench run passed in the bench check of the first full sign-off run (run
+record First full sign-off run). That run read the
+final database of the finish stage, with bump pads drawn on M9 and the
+functional constraints alone in the flow. Where a row rests on a part of the
+implementation that has changed since, the row says that the check has not yet
+run on the present flow. A row that is open or only partly covered says so.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +54,7 @@ run, which has not been made.
      - Every count is held at zero from the start of a freeze until the
        sequencer is idle. A timeout starts a freeze only from ``IDLE``, and a
        trigger while busy sets ``TRIG_MISSED``.
-     - ``bench: freeze_release``
+     - ``bench: freeze_release``. Covered.
    * - 2
      - A debug-domain access in flight when ``ccu_rst_n`` fell or lock was lost
        never received its acknowledge, so the APB bus hung. The hung bus then
@@ -47,7 +64,8 @@ run, which has not been made.
        reset or loses its clock, and after 64 APB cycles in any case. The
        request is not reissued until the acknowledge is low, and the debug side
        takes a request only after seeing it low since its own reset.
-     - ``bench: resets``
+     - ``bench: resets``, and ``bench: registers`` for the ``PLL_CTRL``
+       writes during ``ccu_rst_n``. Covered.
    * - 3
      - A release during the unload restarted domains while their chains were
        still being shifted. A freeze with no domain selected strobed running
@@ -58,7 +76,9 @@ run, which has not been made.
        disabled domain must be stopped by other means. A release during
        ``UNLOAD`` takes effect after the last capture. A firmware trigger with
        ``DOM_ENABLE`` at zero ends with ``PSLVERR``.
-     - ``bench: unload_release``, ``bench: registers``
+     - ``bench: unload_release``, ``bench: registers``, and
+       ``model: seq_protocol`` over every ``DOM_ENABLE`` and ``DEP`` of
+       three domains. Covered.
    * - 4
      - In the ``shift`` mode the unscanned output flops took shifting data, so
        the drain, stop, strobe and PLL control pins toggled. Leaving the mode
@@ -68,7 +88,13 @@ run, which has not been made.
      - While ``test_mode`` is 1 the requests, ``dump_strobe`` and ``irq`` are
        held at 0, the PLL ``RESET`` pin at 1 and its control pins at 0. The
        mode changes only while both resets are asserted.
-     - ``bench: test_mode``, ``check: four-state reset``, scan shift simulation (not yet written)
+     - ``bench: test_mode``. ``check: reset_xcheck.sh`` after a mode change
+       with both resets asserted. ``check: scan_shift.sh`` (with
+       ``scan_shift_tb.sv`` and ``scan_chains.py``), which watches the four
+       output groups and the PLL pins while every chain shifts, and fails on
+       ``tests/cases/scan_shift_swap.txt`` and ``scan_shift_clock.txt``. It
+       passed on the final database of the first full sign-off run: 16 chains
+       of 503 and 504 flops with 25 lock-up latches. Covered.
    * - 5
      - ``PLL_CTRL.RESET`` reset the whole debug domain, so recovering the PLL
        while frozen dropped every request and cleared the results and logs. A
@@ -80,7 +106,7 @@ run, which has not been made.
        control bits are written only while the stored ``RESET`` is 1 and not in
        the write that clears it, and ``PLL_CTRL`` writes end with ``PSLVERR``
        during ``ccu_rst_n``.
-     - ``bench: pll_frozen``, ``bench: registers``
+     - ``bench: pll_frozen``, ``bench: registers``. Covered.
    * - 6
      - The plan gave 2,048 mask words. A full dump has 65,536 mask bits, which
        is 1,024 words of 64 bits, matching four 256-word macros and the 8 KiB
@@ -88,7 +114,8 @@ run, which has not been made.
      - medium
      - 1,024 mask words, word m in mask SRAM m mod 4 at address m div 4, read
        at 0x4000 + 8m.
-     - ``bench: workload``
+     - ``bench: workload``, which reads every mask word and compares it with
+       the model. Covered.
    * - 7
      - The chain convention was not defined. If a chain shows bit 0 before any
        shift and every capture follows a strobe, all 1,024 bit-0 values are
@@ -97,7 +124,9 @@ run, which has not been made.
      - Capture 0 is taken before the first strobe, and a dump of L captures
        issues L - 1 strobes. The testbench chain model follows the same
        convention with a known bit 0.
-     - ``bench: workload``
+     - ``bench: workload``, with distinct bit-0 values in the chain model and
+       the testbench assertion that no capture falls earlier than four cycles
+       after a strobe. Covered.
    * - 8
      - With each SRAM clock pin on its write registers' leaf, the registers'
        clock-to-QN of 44 to 50 ps at FF falls short of 50 ps of SRAM hold plus
@@ -106,23 +135,33 @@ run, which has not been made.
      - medium
      - The SRAM clock pins are taken from the parent of their registers' leaf
        driver, 20 to 40 ps earlier. The offset is reported beside the skew.
-     - ``flow: trial tree``, ``signoff timing``
+     - ``flow: cts_trial`` and ``flow: clock_report_final``. In the first
+       full sign-off run the SRAM clocks were 19.0 to 40.2 ps ahead, against
+       20 to 40 ps, so the row is open. ``sign-off: slack`` at FF, where the
+       first full run's functional hold misses were five ``dom_stop_ack``
+       port registers and no SRAM pin. The hold-buffer count at the SRAM pins
+       is not recorded. Partly covered.
    * - 9
      - Every domain was asked to drain at once. A domain that others depend on
        could close to new traffic before its dependents had drained, so their
        drains timed out on every freeze.
      - medium
      - The drain wave follows the dependency matrix like the stop wave.
-     - ``bench: order``, ``model: seq_protocol``
+     - ``bench: order``, ``model: seq_protocol``. Covered.
    * - 10
      - With ``VDD`` and ``VSS`` alternating on one 50 um grid, each rail had
        about 9 bumps for an estimated 115 mW (80 mW of it in the SRAMs). The
        estimated static drop was 4.5 to 6% against the limit of 3%.
      - high
-     - Each rail has its own 50 um grid, the two offset by 25 um in x and y.
-       Sign-off feeds each net under its 16 um pads, and the drop is checked at
-       the floorplan.
-     - ``flow: placement``, ``signoff ir``, ``flow: VDDA drop``
+     - Each rail has its own 50 um grid of bump sites, the two offset by
+       25 um in x and y. Sign-off feeds each net at the M9 straps under its
+       16 um sites, and the drop is checked at the floorplan.
+     - ``flow: ir_floorplan`` at the floorplan with the site list.
+       ``sign-off: ir`` gave 1.26% on ``VDD`` and 2.20% on ``VSS`` in the
+       first full sign-off run. ``check: vdda_drop.py``, which fails on
+       ``tests/cases/vdda_drop_over``, gave 0.50% on ``VDDA`` in the same run.
+       Covered, but those figures were taken with the pads drawn, and the
+       checks have not yet run with the strap pins.
    * - 11
      - The insertion delay from the PLL in the northeast corner to the far
        southwest flops was estimated at 395 to 425 ps against 350 ps. A long
@@ -132,7 +171,9 @@ run, which has not been made.
        and 250 ps for the tree. The clock cells are SLVT, and the tree is a
        fishbone with an M7 trunk, an M6 spine between the SRAM rows and M7
        ribs. A trial tree is built before RTL freeze.
-     - ``flow: trial tree``, ``flow: clock report``
+     - ``flow: cts_trial`` (473.9 ps in the trial tree, record Debug clock
+       tree, trial to routed) and ``flow: clock_report_final``, which gave
+       307.9 ps in the first full sign-off run. Covered.
    * - 12
      - Gated branches below a hand-built trunk are not balanced by the tree
        builder, and an SRAM leaf carries about 67 fF against about 25 fF on an
@@ -142,7 +183,11 @@ run, which has not been made.
      - Each clock gate is the leaf driver of its group, and each SRAM pair has
        its own sized leaf driver. The gated nets are listed in the tree build
        and balanced before timing repair.
-     - ``flow: trial tree``, ``signoff clocks``
+     - ``flow: cts_trial`` and ``flow: clock_report_final``, which gave a
+       skew of 31.4 ps and port registers -9.2 to +14.5 ps from the mean in
+       the first full sign-off run. ``sign-off: clocks`` gave a port skew of
+       14.7 ps in that run and failed only on the lock filter (row 23).
+       Covered.
    * - 13
      - The stage that computed the byte flags and the 32 prefix offsets after
        the 148 um wire from the south pins needed an estimated 865 to 945 ps,
@@ -150,13 +195,17 @@ run, which has not been made.
      - medium
      - The nonzero flags are computed before the slice register, which sits
        beside the compressor, and the offsets are split over two stages.
-     - ``flow: placement``
+     - ``flow: place`` (setup WNS +22.9 ps at placement, run 2 of the Run
+       summary) and ``sign-off: slack`` (setup WNS +0.9 ps at SS in the first
+       full sign-off run). The compressor's own worst paths are not recorded
+       apart. Partly covered.
 
 2 Cases found later
 ===================
 
-The cases below were found against the plan after the review. Each is now
-settled in the specification and the interfaces document.
+The cases below were found against the plan after the review, rows 21 to 24
+by the first full sign-off run. Each fix is now in the specification or the
+interfaces document.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +225,7 @@ settled in the specification and the interfaces document.
        domains in ``RELEASE_STUCK``. Acknowledges of disabled domains are
        ignored, and an acknowledge is accepted only after it has been seen low,
        so a stuck one cannot complete the next handshake.
-     - ``bench: held_image``, ``model: seq_protocol``
+     - ``bench: held_image``, ``model: seq_protocol``. Covered.
    * - 15
      - A firmware PLL reset left the root gate open. The lock filter runs on
        the PLL output, which stops in reset, so it never saw the lock fall, and
@@ -186,7 +235,8 @@ settled in the specification and the interfaces document.
      - A write that sets ``RESET`` closes the gate first, and the PLL ``RESET``
        pin rises 8 APB cycles later. The lock synchronizer and the filter are
        held cleared while the pin is high.
-     - ``bench: pll_frozen`` and the root-gate timing check in every run
+     - ``bench: pll_frozen``, and the testbench's monitors of the gate close
+       and of short clock phases, which act in every bench run. Covered.
    * - 16
      - The cycle rule released the lowest-numbered waiting domain. With
        domains 0, 5 and 6 and ``DEP[5][6]``, ``DEP[6][5]`` and ``DEP[5][0]``
@@ -196,7 +246,9 @@ settled in the specification and the interfaces document.
      - The rule of the Jonquil-CCU interfaces document, section 4.2, chooses
        the lowest-numbered waiting domain whose waiting dependents all lie in
        its own cycle. Here domain 5 stops first, then 6, then 0.
-     - ``bench: cycles``, ``model: seq_pipeline``
+     - ``bench: cycles``, ``model: seq_pipeline``, and
+       ``model: seq_protocol`` with its broken copy ``protocol_lowest``.
+       Covered.
    * - 17
      - The debug clock did not leave the block, although the north and south
        ports are synchronous to it. The domain clock controllers and the chain
@@ -205,7 +257,9 @@ settled in the specification and the interfaces document.
      - The ``dbg_clk_out`` port carries the debug clock after the root gate
        and the test clock mux, balanced to the mean register arrival. The north
        and south budgets count from its edge.
-     - ``bench: workload``, ``flow: clock report``
+     - ``bench: workload``, which samples the ports on ``dbg_clk_out``, and
+       ``flow: clock_report_final``, which put ``dbg_clk_out`` 0.4 ps from
+       the mean in the first full sign-off run. Covered.
    * - 18
      - A second hang could start an unload over an image that firmware had
        not finished reading.
@@ -213,7 +267,7 @@ settled in the specification and the interfaces document.
      - ``IMAGE_HELD`` is set at the end of each dump and cleared by firmware. A
        freeze that finds it set stops the domains and waits in ``WAIT_IMAGE``,
        and a release there drops the freeze and keeps the image.
-     - ``bench: held_image``
+     - ``bench: held_image``. Covered.
    * - 19
      - The release returned to ``IDLE`` as soon as every acknowledge pin read
        low. A request that reached its pin in the cycle before the release
@@ -222,7 +276,10 @@ settled in the specification and the interfaces document.
      - medium
      - ``RELEASE`` lasts at least four cycles, and a clock controller must
        register each request once and drive each acknowledge from a register.
-     - ``model: seq_protocol``, ``bench: freeze_release``
+     - ``model: seq_protocol`` with its broken copy ``protocol_no_hold``,
+       ``model: seq_pipeline`` with ``pipeline_short_release``, and
+       ``bench: freeze_release`` (record Release hold from the model check).
+       Covered.
    * - 20
      - Ribs at a fixed pitch over the whole spine put two ribs in the margins
        beside the SRAM columns. Each held about 100 registers and arrived 50
@@ -231,4 +288,47 @@ settled in the specification and the interfaces document.
      - low
      - Ribs leave the spine at the five SRAM pin channels only (Jonquil-CCU
        specification, section 10).
-     - ``flow: clock tree``
+     - ``flow: cts`` (tree run 3, record Debug clock tree, trial to routed)
+       and ``flow: clock_report_final``, which gave a skew of 31.4 ps in the
+       first full sign-off run. Covered.
+   * - 21
+     - Every bump site landed a 16 um pad on M9, whose maximum width is 2 um.
+       The first full sign-off run reported 19 M9.W.5 markers.
+     - high
+     - The block draws no pads. Its supply pins are the M9 straps, 3 um wide
+       in bands under the ``VDD`` and ``VSS`` bump columns and 1.6 um wide
+       over the PLL for ``VDDA``. The sites are listed for the chip in the
+       bump file, and sign-off feeds the straps under each site (Jonquil-CCU
+       specification, section 11.1).
+     - ``sign-off: drc`` and ``sign-off: ir``, not yet run with the strap
+       pins. Open.
+   * - 22
+     - The clock trunk rule doubled width and spacing. On M4 the doubled
+       width is an even multiple of the minimum width, which the rules forbid
+       at the trunk buffer's via stack. The first full sign-off run reported
+       4 M4.W.3 markers.
+     - medium
+     - The trunk rule doubles spacing only.
+     - ``sign-off: drc``, not yet run with the new rule. Open.
+   * - 23
+     - The lock filter runs on the raw PLL output with no tree, but the plan
+       did not fix its place. Its 11 registers were placed about 230 um from
+       the PLL, and the first full sign-off run measured 383 ps of clock slew
+       against 60 ps and a load of 55 fF on ``u_pll/CLKOUT`` against 30 fF.
+     - high
+     - The lock filter registers are fenced beside the PLL's root cells.
+     - ``sign-off: clocks`` and ``sign-off: electrical``, not yet run with the
+       fence. Open.
+   * - 24
+     - The flow repaired timing with the functional constraints alone, which
+       hold ``scan_en`` and ``test_mode`` by case analysis, so no stage
+       repaired the shift paths between the clock trees. The first full
+       sign-off run missed shift hold by 323 ps at SS.
+     - high
+     - The flow repairs with one merged constraint file, in which
+       ``test_mode`` and ``scan_en`` are free and ``scan_clk`` is exclusive
+       with the functional clocks. ``scan_clk`` is delayed on its way into the
+       APB tree's mux, so that both trees see it at the same time in the
+       ``shift`` mode. Sign-off still reads the two mode files.
+     - ``sign-off: slack`` in the ``shift`` mode, not yet run with the merged
+       file. Open.

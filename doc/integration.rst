@@ -10,49 +10,172 @@ Jonquil-CCU integration notes
 =======
 
 Jonquil-CCU is delivered as one hard block, ``jonquil_ccu``, for the debug
-partition. It contains its own PLL (``ccu_pll``, instance ``u_pll``) in its
-northeast corner and twenty ``fakeram_256x64`` SRAMs. The chip provides the APB
-port and its clock, the PLL reference, the two resets, the handshakes of the
-sixteen domain clock controllers, the 1,024 debug chain outputs and the
-supplies. The block returns the debug clock on ``dbg_clk_out`` for the logic
-that meets its north and south ports.
+partition of the server processor. It contains its own PLL (``ccu_pll``,
+instance ``u_pll``) in its northeast corner and twenty ``fakeram_256x64``
+SRAMs. The chip provides the APB port and its clock, the PLL reference, the
+two resets, the handshakes of the sixteen domain clock controllers, the 1,024
+debug chain outputs and the supplies. The block returns its debug clock on
+``dbg_clk_out``, and the chip clocks the flops that meet the north and south
+pins from it. Ports and registers are specified in the Jonquil-CCU interfaces
+document.
 
-The outline is a rectangle of about 2:1 with its long side south. It is fixed
-at RTL freeze, and the LEF view gives the final size. Signals use M1 to M7, and
-M8 and M9 carry the block's supply mesh and bump pads. Pins are on the north,
-south and west sides. Ports and registers are given in the Jonquil-CCU
-interfaces document.
+The main figures of the block are listed below. They come from the first full
+sign-off run, on the final database of commit e82e262.
+
+============================  ==================================================
+Item                          Value
+============================  ==================================================
+Outline                       293.76 x 149.04 um, origin at the southwest corner
+Signal pins                   1,231, on the north, south and west sides
+Supply nets                   ``VDD``, ``VSS``, ``VDDA``, pins on M9
+Debug clock                   1.1 GHz (909 ps) from ``u_pll``
+Corners of the views          SS 0.63 V 100 C, TT, FF
+Placed cells                  43,062, with 20 SRAMs and the PLL
+Power at SS on the workload   165.5 mW
+============================  ==================================================
+
+The block is not signed off. The misses of that run are listed in section 10.
 
 2 Hand-off views
 ================
 
-The Makefile builds the views of the block from the final database. The
-constraints and the PLL views are kept in the repository. The views are listed
-below.
+``make views`` builds every view into the ``views`` folder of the build from
+the database that sign-off reads. The views are listed below.
 
-=================  ==============================================================
-View               Content
-=================  ==============================================================
-GDS                full layout of the block
-LEF                abstract with the outline, pins, blockages and supply pins
-Liberty            timing model of the block at SS, TT and FF
-netlist            final Verilog netlist, with scan inserted
-SPEF               parasitics extracted from the final layout
-SDC                ``flow/sdc/jonquil_ccu_func.sdc`` and
-                   ``flow/sdc/jonquil_ccu_shift.sdc``, one for each mode
-PLL abstract       ``views/ccu_pll.lef``
-PLL timing         ``views/ccu_pll_ss.lib``, ``views/ccu_pll_tt.lib``,
-                   ``views/ccu_pll_ff.lib``
-PLL model          ``tb/ccu_pll_model.sv``, for simulation only
-=================  ==============================================================
+==================================  ========================================================
+File                                Content
+==================================  ========================================================
+``jonquil_ccu.gds``                 full layout with fill, SRAM and PLL cells empty
+``jonquil_ccu.lef``                 abstract with the outline, pins, supply pins and cover
+``jonquil_ccu_SS.lib``,             timing model at each corner, functional mode
+``jonquil_ccu_TT.lib``,
+``jonquil_ccu_FF.lib``
+``jonquil_ccu.v``                   netlist without fill and taps, with scan
+``jonquil_ccu_physical.v``          netlist with every cell and the supply connections
+``jonquil_ccu_SS.spef``,            parasitics extracted from the final layout
+``jonquil_ccu_TT.spef``,
+``jonquil_ccu_FF.spef``
+``jonquil_ccu_func_SS.sdc`` and     standalone constraints of each mode at each corner
+the other five of ``func`` and
+``shift`` at SS, TT and FF
+``ccu_pll.lef``,                    PLL abstract and timing views
+``ccu_pll_ss.lib``,
+``ccu_pll_tt.lib``,
+``ccu_pll_ff.lib``
+``ccu_pll_model.sv``                PLL model, for simulation only
+==================================  ========================================================
+
+Each timing model is written in an OpenROAD session of its own, because a
+session with several corners loaded gives the fast model the slow
+clock-to-output. The models are written from the functional constraints
+without their driving cells, since the model writer would otherwise add the
+clock port's driver to every arc. The kit has one set of extraction rules, so
+the three SPEF files hold the same parasitics.
+
+The project's mode constraints place each port budget at the register nearest
+the mean clock arrival, which a procedure of the sign-off installation finds
+while the constraints are read. The handed-off constraints are written back by
+the timer after that, with each budget tied to its reference register, so they
+need no such procedure. That register can differ between corners, and each
+corner has its own file. ``make views_check`` reads each of the six files on
+the handed-off netlist and SPEF in a fresh session, and it fails on a command
+other than a constraint and on any message of the reader. The same target
+compares the abstract with the placed pins of the database (section 3).
+
+On the final database of the first full sign-off run (commit e82e262) the six
+files read clean and gave sign-off's worst slacks, as listed below.
+
+=====  ======  =================  =================  ==================
+Mode   Corner  Worst setup (ps)   Worst hold (ps)    Sign-off (ps)
+=====  ======  =================  =================  ==================
+func   SS      0.9                11.6               0.9, 11.6
+func   TT      98.3               3.5                98.3, 3.5
+func   FF      151.5              -7.4               151.5, -7.4
+shift  SS      4,439.4            -323.0             4,439.4, -323.0
+shift  TT      4,539.0            -275.7             4,539.0, -275.7
+shift  FF      4,597.9            -251.2             4,597.9, -251.2
+=====  ======  =================  =================  ==================
 
 The SRAM and PLL cells in the GDS are empty. The chip fills them from the
 layouts of their owners when it merges the block. The PLL views are written by
 the project from the PLL data sheet and have not been checked against a layout
-of the PLL. The SRAMs have only a typical timing view, so every figure of the
-block's Liberty that rests on SRAM timing is an estimate.
+of the PLL.
 
-3 Clocks
+3 Pins
+======
+
+3.1 Signal pins
+---------------
+
+The signal pins are listed below by side and bus. Positions are the centres
+of the pin shapes, measured from the west end of the north and south sides and
+from the south end of the west side. The last column gives the bits of the bus
+in the order in which they follow each other from that end. The table is
+generated from the abstract by ``make views_pins``.
+
+.. pin table generated by flow/scripts/views_pins.tcl from the LEF abstract, begin
+
+=====  =================  =====  =============  ====  ==========  =========  ==========  =====================
+Side   Port               Layer  Shape (um)     Pins  First (um)  Last (um)  Pitch (um)  Bits from the start
+=====  =================  =====  =============  ====  ==========  =========  ==========  =====================
+north  ``dom_progress``   M5     0.024 x 0.384  16    182.364     196.764    0.960       15, 14, 13, 12, ...
+north  ``dom_drain_req``  M5     0.024 x 0.384  16    197.724     255.324    3.840       15, 14, 13, 12, ...
+north  ``dom_drain_ack``  M5     0.024 x 0.384  16    198.684     256.284    3.840       15, 14, 13, 12, ...
+north  ``dom_stop_req``   M5     0.024 x 0.384  16    199.644     257.244    3.840       15, 14, 13, 12, ...
+north  ``dom_stop_ack``   M5     0.024 x 0.384  16    200.604     258.204    3.840       15, 14, 13, 12, ...
+north  ``dbg_clk_out``    M5     0.024 x 0.384  1     259.164     259.164
+north  ``pll_ref_clk``    M5     0.024 x 0.384  1     260.124     260.124
+south  ``dump_chain``     M5     0.024 x 0.384  1024  24.012      269.772    0.240       0, 256, 512, 768, ...
+south  ``dump_strobe``    M5     0.024 x 0.384  1     146.892     146.892
+west   ``scan_out``       M4     0.384 x 0.024  16    15.468      44.268     1.920       15, 14, 13, 12, ...
+west   ``scan_in``        M4     0.384 x 0.024  16    16.428      45.228     1.920       15, 14, 13, 12, ...
+west   ``scan_clk``       M4     0.384 x 0.024  1     46.188      46.188
+west   ``scan_en``        M4     0.384 x 0.024  1     47.148      47.148
+west   ``test_mode``      M4     0.384 x 0.024  1     48.108      48.108
+west   ``ccu_rst_n``      M4     0.384 x 0.024  1     49.068      49.068
+west   ``apb_pslverr``    M4     0.384 x 0.024  1     50.028      50.028
+west   ``apb_pready``     M4     0.384 x 0.024  1     50.988      50.988
+west   ``apb_prdata``     M4     0.384 x 0.024  32    51.948      81.708     0.960       31, 30, 29, 28, ...
+west   ``apb_pwdata``     M4     0.384 x 0.024  32    82.668      112.428    0.960       31, 30, 29, 28, ...
+west   ``apb_paddr``      M4     0.384 x 0.024  16    113.388     127.788    0.960       15, 14, 13, 12, ...
+west   ``apb_pwrite``     M4     0.384 x 0.024  1     128.748     128.748
+west   ``apb_penable``    M4     0.384 x 0.024  1     129.708     129.708
+west   ``apb_psel``       M4     0.384 x 0.024  1     130.668     130.668
+west   ``apb_presetn``    M4     0.384 x 0.024  1     131.628     131.628
+west   ``apb_pclk``       M4     0.384 x 0.024  1     132.588     132.588
+west   ``irq``            M4     0.384 x 0.024  1     133.548     133.548
+=====  =================  =====  =============  ====  ==========  =========  ==========  =====================
+
+.. pin table generated by flow/scripts/views_pins.tcl, end
+
+The handshake pins of one domain stand together, drain request, drain
+acknowledge, stop request and stop acknowledge from west to east, with domain
+15 furthest west. The ``dump_chain`` pins are ordered so that the chains that
+share one slice bit stand side by side (chains j, j + 256, j + 512 and
+j + 768), with j rising from west to east. The scan inputs and outputs of one
+chain stand together in the same way.
+
+3.2 Supply pins
+---------------
+
+The supply pins of the abstract are listed below, and the chip's supply mesh
+lands on them from above. The bump sites over them, with their nets, are kept
+in the bump list of the sign-off configuration
+(``signoff/jonquil_ccu_bumps.toml``).
+
+.. supply table generated by flow/scripts/views_pins.tcl from the LEF abstract, begin
+
+========  =====  ======  ===============  ==================================================  =======================
+Net       Layer  Shapes  Shape (um)       Centres x (um)                                      Centres y (um)
+========  =====  ======  ===============  ==================================================  =======================
+``VDD``   M9     17      16.000 x 16.000  28.112, 78.112, 128.112, 178.112, 228.112, 278.112  35.280, 85.280, 135.280
+``VSS``   M9     15      16.000 x 16.000  53.112, 103.112, 153.112, 203.112, 253.112          10.280, 60.280, 110.280
+``VDDA``  M9     1       16.000 x 16.000  278.112                                             135.280
+========  =====  ======  ===============  ==================================================  =======================
+
+.. supply table generated by flow/scripts/views_pins.tcl, end
+
+4 Clocks
 ========
 
 The chip provides the clocks listed below. They are asynchronous to each other
@@ -67,28 +190,38 @@ Port             Frequency         Use
 ``scan_clk``     100 MHz           every scan flop, in the ``shift`` mode only
 ===============  ================  =====================================================
 
-The debug clock (1.1 GHz) is generated inside the block and leaves it on
-``dbg_clk_out`` at the north edge. The domain clock controllers and the chain
-logic must clock the flops that meet the north and south ports from
-``dbg_clk_out``. The chip's own clock delay from the ``dbg_clk_out`` pin to
-those flops counts against the outside budgets of section 4. ``dbg_clk_out``
-stops low while the block's root gate is closed (before lock, during a PLL
-reset and after a loss of lock) and carries ``scan_clk`` in the ``shift`` mode.
+The debug clock (1.1 GHz) is generated inside the block. It passes the root
+gate and the test clock mux and leaves on ``dbg_clk_out`` at the north edge,
+taken from the tree at the point whose delay equals the mean clock arrival at
+the block's registers. The domain clock controllers and the chain logic must
+clock their flops at the north and south pins from ``dbg_clk_out``, and the
+chip's delay from that pin to those flops counts against the outside budgets
+of section 5. ``dbg_clk_out`` stops low while the root gate is closed (before
+lock, during a PLL reset and after a loss of lock) and carries ``scan_clk`` in
+the ``shift`` mode.
 
-The north and south ports are not related to any input clock of the block, so
-the block's Liberty cannot time them against one. The chip times them with a
-clock defined on the ``dbg_clk_out`` pin and the budgets of section 4.
+The clock figures of the first full sign-off run at SS are listed below.
 
-4 Port timing
+============================================  ==============  ==============
+Item                                          Limit           Measured
+============================================  ==============  ==============
+insertion delay from ``u_pll/CLKOUT``         350 ps          307.9 ps
+mean insertion delay                                          292.6 ps
+skew among registers                          80 ps           31.4 ps
+port registers from the mean arrival          within 45 ps    -9.2 to 14.5 ps
+``dbg_clk_out`` from the mean arrival         within 45 ps    0.4 ps
+============================================  ==============  ==============
+
+5 Port timing
 =============
 
-The table below gives the timing at each pin, counted from the edge of the
-named clock at the block's pin. For an input it is the time by which the chip
-must deliver the signal. For an output it is the time by which the block
-delivers it, and the rest of the period belongs to the chip. The minimum delays
-are zero, so an input may change at the edge at the earliest, and an output
-changes no earlier than the edge. The APB outputs are ``apb_prdata``,
-``apb_pready`` and ``apb_pslverr``.
+The table below gives the timing at each pin. Every budget counts from the
+mean clock arrival at the block's registers. For the north and south pins that
+is the edge of ``dbg_clk_out`` at its pin. For an input the figure is the time
+by which the chip must deliver the signal, and for an output the time by which
+the block delivers it, the rest of the period being the chip's. The minimum
+delays are zero, so an input may change at the edge at the earliest, and an
+output changes no earlier than the edge.
 
 =========================================  =====  ===============  ==============================
 Ports                                      Dir    Clock            At the pin
@@ -109,42 +242,164 @@ The shift edge is the rising edge of ``dbg_clk_out`` that samples
 ``dump_strobe`` high. The block takes the chain outputs at the fourth rising
 edge after it, so the chain outputs may change from the shift edge on but must
 be valid 500 ps after it. The block's timing holds for inputs driven by
-``BUFx4_ASAP7_75t_L`` and outputs loaded with 10 fF. A heavier load must be
-buffered near the pin.
+``BUFx4_ASAP7_75t_L`` and outputs loaded with 10 fF, and a heavier load must be
+buffered near the pin. Each clock has a setup uncertainty of 27 ps and a hold
+uncertainty of 8 ps.
+
+The APB budgets count from the mean arrival of ``apb_pclk`` at the block's
+registers, which follows the edge at the pin by the block's own clock delay
+(102.4 ps at SS in the first full sign-off run). The timing model gives that
+delay as its clock tree path on ``apb_pclk``, and a timer with ideal clocks
+takes it out of the model's arcs.
 
 The handshakes are four-phase and level sensitive. A domain clock controller
-keeps each acknowledge low while its request is low. An acknowledge that is
-still high when its request rises is not accepted until it has fallen and risen
+keeps each acknowledge low while its request is low, registers each request
+once and drives each acknowledge from a register. An acknowledge that is still
+high when its request rises is not accepted until it has fallen and risen
 again, and the block forces that step after its timeout. Each progress pulse
 lasts one cycle of ``dbg_clk_out``.
 
-5 Resets and modes
-==================
+5.1 Timing model against sign-off
+---------------------------------
+
+The timing model carries arcs only for ports whose clock enters the block at a
+port. The debug clock starts at the PLL output inside the block, so the north
+and south pins have no arcs in the model, and the chip times them with the
+budgets above against ``dbg_clk_out``. For a flat check the handed-off netlist,
+SPEF and standalone constraints give sign-off's figures.
+
+``make views_compare`` reads the abstract and the SS and FF models in one
+fresh session and joins them in a wrapper. It constrains the wrapper with the
+budgets of this section, the driving cell and the load, with ideal clocks at
+the block's pins, and sets the worst port slacks beside those of sign-off at
+the same corner. With ideal clocks the timer takes the model's clock tree
+delay out of its arcs, so both count from the block's registers. An input's
+sign-off figure is the worst of the endpoints whose worst path starts at that
+input, so some inputs are not listed by sign-off. Both figures cover the
+listed ports only, and the last column counts them.
+
+The table below is the output for the first full sign-off run, final database
+of commit e82e262. Slacks are in ps, and the difference is the model's slack
+less sign-off's.
+
+====================  ======  =====  ========  ========  ==========  ========
+Ports                 Corner  Check  Model     Sign-off  Difference  Listed
+====================  ======  =====  ========  ========  ==========  ========
+APB inputs            SS      setup  2,521.3   2,476.7   +44.6       12/52
+APB inputs            SS      hold   32.8      11.6      +21.2       22/52
+APB outputs           SS      setup  2,751.7   2,703.5   +48.2       34/34
+APB outputs           SS      hold   131.8     110.3     +21.5       34/34
+``irq``               SS      setup  2,787.2   2,762.4   +24.8       1/1
+``irq``               SS      hold   183.7     169.0     +14.7       1/1
+APB inputs            FF      setup  2,705.5   2,704.5   +1.0        9/52
+APB inputs            FF      hold   45.7      -1.9      +47.6       27/52
+APB outputs           FF      setup  2,885.3   2,844.1   +41.2       34/34
+APB outputs           FF      hold   37.5      51.2      -13.7       34/34
+``irq``               FF      setup  2,911.4   2,868.0   +43.4       1/1
+``irq``               FF      hold   69.7      82.5      -12.8       1/1
+handshake inputs      SS      setup  none      0.9                   32/32
+handshake inputs      SS      hold   none      32.9                  32/32
+handshake outputs     SS      setup  none      62.1                  32/32
+handshake outputs     SS      hold   none      124.2                 32/32
+``dom_progress``      SS      setup  none      162.8                 16/16
+``dom_progress``      SS      hold   none      90.7                  16/16
+``dump_chain``        SS      hold   none      43.5                  817/1,024
+``dump_strobe``       SS      setup  none      120.0                 1/1
+``dump_strobe``       SS      hold   none      250.2                 1/1
+handshake inputs      FF      setup  none      151.5                 32/32
+handshake inputs      FF      hold   none      -7.4                  32/32
+handshake outputs     FF      setup  none      176.0                 32/32
+handshake outputs     FF      hold   none      62.9                  32/32
+``dom_progress``      FF      setup  none      324.1                 16/16
+``dom_progress``      FF      hold   none      28.3                  16/16
+``dump_chain``        FF      hold   none      1.9                   941/1,024
+``dump_strobe``       FF      setup  none      263.8                 1/1
+``dump_strobe``       FF      hold   none      136.6                 1/1
+====================  ======  =====  ========  ========  ==========  ========
+
+Sign-off lists no ``dump_chain`` input for setup, because the worst setup path
+of every capture flop starts at the capture enable. On the APB side the model
+is up to 48 ps more optimistic than sign-off in setup at both corners. In hold
+it is up to 22 ps more optimistic at SS, and at FF it shows +45.7 ps on the
+inputs where sign-off has -1.9 ps on ``apb_pwdata[16]``. A chip that times the
+APB port with the model must allow that margin, or time the block flat with
+the netlist, SPEF and standalone constraints.
+
+6 Resets and first access
+=========================
 
 Each reset can be asserted alone and at any time, also in the middle of
 traffic. Their effects are given in the Jonquil-CCU interfaces document,
 section 4.6.
 
-``ccu_rst_n`` is the cold reset of the survivable side. It is asynchronous and
-active low, and the block synchronizes its release. It holds the PLL in reset
-until firmware releases it, so the debug clock does not run after a cold reset
-until firmware has brought it up. It drops the drain and stop requests and
-``dump_strobe`` at once, with no clock. The domain clock controllers must take
-such a fall as a release, although it is asynchronous to ``dbg_clk_out`` and
-comes without the release handshake.
+At power-up both resets are held asserted, with ``test_mode`` and ``scan_en``
+at 0, until the supplies and ``apb_pclk`` are stable. After a cold reset the
+PLL stays in reset until firmware releases it, so the debug clock does not run
+until firmware has brought it up.
 
-``apb_presetn`` is the APB reset. It is active low and synchronous to
+The first access that each reset allows is listed below.
+
+==========================  ==================================================================
+Reset released              First access
+==========================  ==================================================================
+``apb_presetn``             the first access completes normally, with wait states until an
+                            access that the reset cut off has returned to idle
+``ccu_rst_n``               APB-domain registers in the first APB cycle, ``PLL_CTRL`` writes
+                            from the third, debug-domain registers and memories once
+                            ``DBG_UP`` is 1, before which they end with ``PSLVERR``
+PLL reset by firmware       debug-domain registers and memories once ``DBG_UP`` is 1 again,
+                            with every result and log kept
+==========================  ==================================================================
+
+``ccu_rst_n`` is asynchronous and active low, and the block synchronizes its
+release. It drops the drain and stop requests and ``dump_strobe`` at once,
+with no clock. The domain clock controllers must take such a fall as a
+release, although it is asynchronous to ``dbg_clk_out`` and comes without the
+release handshake. ``apb_presetn`` is active low and synchronous to
 ``apb_pclk``, and it leaves the debug domain and the PLL running.
 
-``test_mode`` and ``scan_en`` select the mode. Both are 0 in the ``func`` mode
-and 1 in the ``shift`` mode. They change only while both ``ccu_rst_n`` and
-``apb_presetn`` are asserted. While ``test_mode`` is 1 the requests,
-``dump_strobe`` and ``irq`` stay at 0 and the PLL is held in reset. At power-up
-both resets are held asserted, with ``test_mode`` and ``scan_en`` at 0, until
-the supplies and ``apb_pclk`` are stable.
+The debug clock is brought up after a cold reset as follows.
 
-6 Supplies
-==========
+1. Release ``apb_presetn`` and ``ccu_rst_n``, with ``test_mode`` and
+   ``scan_en`` at 0.
+2. Read ``ID`` and check that it is 0x4A430100.
+3. Write ``PLL_CTRL`` with ``RESET`` at 1 and ``CFG`` set to the value that
+   the PLL data sheet gives for 1.1 GHz from the 100 MHz reference.
+4. Write ``PLL_CTRL`` with ``RESET`` at 0. ``CFG`` keeps its value.
+5. Poll ``PLL_STATUS`` until ``DBG_UP`` is 1.
+6. Write ``IRQ_ENABLE`` with the causes that firmware handles.
+
+7 Test mode and scan
+====================
+
+``test_mode`` and ``scan_en`` select the mode. Both are 0 in the ``func`` mode
+and 1 in the ``shift`` mode, and they change only while both ``ccu_rst_n`` and
+``apb_presetn`` are asserted. While ``test_mode`` is 1 the requests,
+``dump_strobe`` and ``irq`` stay at 0, the PLL is held in reset, and every scan
+flop is clocked by ``scan_clk`` (100 MHz), which also leaves on
+``dbg_clk_out``. Of the test modes only ``shift`` is timed, with the budgets
+of section 5.
+
+The block has 16 scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``.
+The scan flops have only an inverting output, so a chain inverts when it holds
+an odd number of flops. The chains of the first full sign-off run are listed
+below, as the project's scan shift simulation measured them on its final
+netlist.
+
+=====================  ======  =========
+Chains                 Flops   Inverts
+=====================  ======  =========
+2, 8, 13               503     yes
+every other chain      504     no
+=====================  ======  =========
+
+Twenty-five lock-up latches sit where a chain passes from one clock tree to
+another. The flops of the reset synchronizers and the forced-low output flops
+of the requests, ``dump_strobe`` and ``irq`` have an asynchronous reset and are
+not scanned, and neither are the SRAMs and the PLL.
+
+8 Supplies and static drop
+==========================
 
 The block has the supply nets listed below.
 
@@ -156,89 +411,71 @@ Net       Voltage                Use
 ``VDDA``  core, 0.63 V at SS     the PLL only, 3 mA
 ========  =====================  ==================================================
 
-The block is fed by flip-chip bumps, each landing a 16 um pad on M9. The
-``VDD`` bumps sit on a 50 um grid, and the ``VSS`` bumps on the same grid moved
-25 um in x and in y. One ``VDD`` site lands on the centre of the PLL and
-carries ``VDDA`` instead. The exact bump positions come from the layout and are
-delivered with it. ``VDDA`` is not joined to ``VDD`` inside the block and must
-be fed through its own bump.
+The supply pins are the block's M9 straps, as section 3.2 lists them, and the
+block draws no bump pad. The chip places its bumps over the sites given in the
+Jonquil-CCU specification, section 11.1. ``VDDA`` is not joined to ``VDD``
+inside the block and must be fed from its own bump over the PLL.
 
-The static drop limits of the block (3% on ``VDD`` and ``VSS``, 2% on ``VDDA``)
-are counted from the straps under the pads. The drop in the bumps and the
-package belongs to the chip. Each SRAM takes 4 mW at SS. The block's total
-power comes from the power check of the sign-off run on the workload activity.
+The block's static drop is counted from its supply pins at SS, with 4 mW in
+each SRAM and 3 mA in the PLL. The drop in the chip's grid, the bumps and the
+package comes on top of it. The block's own share of the specification's
+limits in the first full sign-off run is listed below. In that run the supply
+pins were 16 um bump pads on M9, and sign-off fed each net at the straps under
+its pads.
 
-7 Firmware bring-up
-===================
+========  ==========  ===================  ====================
+Net       Limit       Block's own drop     Left for the chip
+========  ==========  ===================  ====================
+``VDD``   3%          7.9 mV (1.26%)       1.74%
+``VSS``   3%          13.8 mV (2.20%)      0.80%
+``VDDA``  2%          3.2 mV (0.50%)       1.50%
+========  ==========  ===================  ====================
 
-7.1 Start
----------
+The ``VDDA`` figure comes from the project's ``VDDA`` drop script on
+sign-off's static drop results, and the others from sign-off.
 
-The debug clock is brought up after a cold reset as follows.
+9 Keep-outs and layers
+======================
 
-1. Release ``apb_presetn`` and ``ccu_rst_n``, with ``test_mode`` and
-   ``scan_en`` at 0.
-2. Read ``ID`` and check that it is 0x4A430100.
-3. Write ``PLL_CTRL`` with ``RESET`` at 1 and ``CFG`` set to the value that
-   the PLL data sheet gives for 1.1 GHz from the 100 MHz reference.
-4. Write ``PLL_CTRL`` with ``RESET`` at 0. ``CFG`` keeps its value.
-5. Poll ``PLL_STATUS`` until ``DBG_UP`` is 1. Debug-domain accesses end with
-   ``PSLVERR`` until then.
-6. Write ``IRQ_ENABLE`` with the causes that firmware handles.
+The abstract covers M1 to M7 over the whole block, so the chip routes no
+signal across it. Inside the block, signals are routed on M2 to M7 and clocks
+on M4 to M7. The signal pins are on M4 on the west side and on M5 on the north
+and south sides. M8 and M9 hold the block's supply mesh, and the abstract shows
+only the supply pins on M9. The chip therefore places no shape of its own on M8
+or M9 over the block, other than its connections to the supply pins.
 
-7.2 Domains
------------
+The PLL stands at (266.112, 125.280) um and measures 24 x 20 um. A 5 um
+placement halo keeps the block's cells away from it, and its abstract blocks
+M1 to M6 over its area. Its ``VDDA`` and ``VSS`` pins are on M7.
 
-The domains are configured while the sequencer is ``IDLE``, because writes to
-the sequencer's settings end with ``PSLVERR`` at other times.
+10 Limits of the hand-off
+=========================
 
-1. Write ``DOM_ENABLE`` with the domains that are present and running.
-2. Write ``DEP[i]`` for each enabled domain i, with bit j set when domain i
-   depends on domain j.
-3. Write ``DRAIN_TIMEOUT`` and ``STOP_TIMEOUT``. ``STOP_TIMEOUT`` also limits
-   the wait for the acknowledges to fall after a release.
-4. Write ``UNLOAD_LEN`` with the number of bits to capture from each chain.
-5. Write ``TIMEOUT[i]`` for each watched domain.
-6. Write ``WDOG_EN`` last. A watchdog whose count already reaches its timeout
-   fires as soon as it is enabled, so each ``TIMEOUT[i]`` must be written
-   first.
+The figures and tables of this version come from the views of the final
+database of the first full sign-off run (commit e82e262), because the ECO
+stage had not completed. The limits of the hand-off are listed below.
 
-7.3 Reading a dump
-------------------
-
-A dump ends with ``DUMP_DONE`` (``IMAGE_HELD`` set) and the sequencer in
-``FROZEN``, with every enabled domain stopped. It is read as follows.
-
-1. Read ``HANG``, ``TRIG_MISSED``, ``DRAIN_FORCED``, ``STOP_FORCED``,
-   ``SEQ_CYCLE``, ``DOM_STATE_LO`` and ``DOM_STATE_HI``.
-2. Read ``DUMP_STATUS``, ``IMAGE_BYTES`` and ``DUMP_CRC``.
-3. Read mask words 0 to 2 x ``UNLOAD_LEN`` - 1 from 0x4000, each as two
-   32-bit reads with the low half first.
-4. Read image words 0 to N - 1 from 0x8000 in the same way, where N is the
-   smaller of ``IMAGE_BYTES`` and 32,768, divided by 8 and rounded up.
-5. Rebuild the raw image, which has 128 x ``UNLOAD_LEN`` bytes. Raw byte r is
-   the next packed byte if mask bit r is set, and 0 otherwise.
-6. Compute the CRC-32 of the raw image and compare it with ``DUMP_CRC``.
-7. Write ``CTRL`` with ``RELEASE`` set, and poll ``STATUS`` until the state is
-   ``IDLE``. Read ``RELEASE_STUCK`` for domains whose acknowledges stayed high.
-8. Clear the logs, ``HANG`` and ``IMAGE_HELD`` by writing 1 to their bits.
-
-When ``OVERFLOW`` is set, the packed bytes beyond the 32,768th were not kept.
-The mask still shows which of the remaining raw bytes were not zero, but their
-values are lost and the CRC cannot be checked. While ``IMAGE_HELD`` is 1, a new
-hang still stops the domains but waits in ``WAIT_IMAGE`` and does not overwrite
-the image, so ``IMAGE_HELD`` is cleared only once the image has been read.
-
-7.4 PLL changes and loss of lock
---------------------------------
-
-To reprogram the PLL, firmware writes ``PLL_CTRL`` with ``RESET`` at 1. The
-block closes the debug clock's root gate and raises the PLL ``RESET`` pin 8 APB
-cycles later. Firmware then writes the new ``CFG`` with ``RESET`` still at 1,
-clears ``RESET`` and waits for ``DBG_UP`` as at the start. The debug domain
-keeps its state across this, including a freeze in progress.
-
-A loss of lock sets ``LOCK_LOST`` and stops the debug clock until the PLL locks
-again. The last debug cycles before the clock stopped may have been out of
-specification, so a dump or log from that time is treated as suspect.
-``LOCK_LOST`` is cleared by writing 1 to it.
+- The SRAMs have a typical timing view only. The mode constraints derate
+  their delays by 10% at SS and FF, and every figure that rests on SRAM
+  timing, in the models too, is an estimate.
+- The timing models carry no arcs for the north and south pins (section 5.1).
+  They also list an arc from ``dbg_clk_out`` to itself, which the chip must
+  not use.
+- The PLL views are written from the data sheet and are not checked against a
+  layout of the PLL.
+- In the first full sign-off run the block missed hold in the ``shift`` mode
+  by up to 323 ps at SS, output hold on ``scan_out`` and the APB outputs by
+  215 ps, removal of ``ccu_rst_n`` at the debug reset synchronizer by 65 ps,
+  and hold in the ``func`` mode at FF by up to 7.4 ps on five registers, the
+  pin registers of ``dom_stop_ack[4]``, ``dom_stop_ack[15]`` and
+  ``dom_drain_ack[15]`` and two PLL control registers behind
+  ``apb_pwdata[16]``. Slew reached 0.73 ns on 71 pins, 45 ports reached logic
+  with no buffer, and the lock filter's clock slew was 383 ps against 60 ps. The clock of mask SRAM 3 was 19.0 ps
+  ahead of its write registers and that of image SRAM 4 was 40.2 ps ahead,
+  against 20 to 40 ps.
+- The DRC of that run found the M9 maximum width broken by the 16 um bump pads
+  (19 markers) and the M4 width rule at the clock trunk's via stack (4
+  markers). The pads have since given way to the M9 straps as supply pins. The
+  tables of section 3 in this version come from the abstract of the first full
+  sign-off run and still show the pads, and ``make views_pins`` rewrites them
+  from a new abstract. The drop figures of section 8 are those of the pads.

@@ -9,8 +9,8 @@ Jonquil-CCU interfaces
 1 Ports
 =======
 
-Every port of ``jonquil_ccu`` is listed below. Directions are seen from the
-block. The clock column names the clock that times the port in the ``func``
+Every signal port of ``jonquil_ccu`` is listed below. Directions are seen from
+the block. The clock column names the clock that times the port in the ``func``
 mode. In the ``shift`` mode every port is timed against ``scan_clk``.
 
 ============================  =====  =====  =====  ==========================================
@@ -48,6 +48,11 @@ Port                          Dir    Width  Edge   Clock and function
 clock mux and balanced to the mean arrival at the block's registers. The
 north and south port budgets are counted from that edge, so the clock
 controllers and the chain logic must clock their interface flops from it.
+
+The supply pins ``VDD``, ``VSS`` and ``VDDA`` are the block's M9 supply straps,
+and the block draws no bump pads. The straps, the bump sites that the chip
+places over them and the outline are given in the Jonquil-CCU specification,
+sections 9.1 and 11.1.
 
 1.1 Domain handshake
 --------------------

@@ -25,7 +25,7 @@ contains twenty ``fakeram_256x64`` macros and the PLL ``ccu_pll`` (instance
 ``u_pll``), a black box whose abstract and timing views are written by the
 project from the PLL data sheet. Synthesis runs in OpenROAD-flow-scripts, and
 the stages from floorplan to GDS are the project's own OpenROAD Tcl. A flat run
-of about 50,000 cells fits one machine and keeps the 256-bit datapath and the
+of about 41,000 cells fits one machine and keeps the 256-bit datapath and the
 debug clock tree free of a partition boundary.
 
 The main figures of the block are listed below.
@@ -35,7 +35,8 @@ Item                        Value
 ==========================  ==================================================
 Technology                  ASAP7, signals on M1 to M7
 Debug clock                 1.1 GHz (909 ps) from ``u_pll``
-Standard cells              about 50,000 (planned)
+Standard cells              41,000 planned (section 4.1)
+Outline                     die 293.76 x 149.04 um, fixed (section 9.1)
 Macros                      20 ``fakeram_256x64``, 1 ``ccu_pll``
 Debug chains                1,024 chains of up to 512 bits
 Image memory                32,768 bytes, half of the 65,536-byte raw maximum
@@ -185,11 +186,12 @@ document states.
 
 The RTL has one module per file. Each SRAM, clock gate, clock mux and
 synchronizer sits behind a wrapper (``ccu_sram``, ``ccu_clock_gate``,
-``ccu_clock_mux``, ``ccu_sync``, ``ccu_reset_sync``). The units and their
-planned cell counts at a compressor width of 32 bytes are listed below.
+``ccu_clock_mux``, ``ccu_sync``, ``ccu_reset_sync``). The units and the cell
+counts estimated for them before the first synthesis, at a compressor width of
+32 bytes, are listed below.
 
 ==================  =====  ================================================  ============
-Unit                Clock  Function                                          Cells
+Unit                Clock  Function                                          Estimate
 ==================  =====  ================================================  ============
 ``ccu_apb``         apb    APB3 slave, handshake into the debug domain,      2,000
                            local error responses, access time limit
@@ -207,17 +209,21 @@ Unit                Clock  Function                                          Cel
 ``ccu_irq``         apb    cause synchronizers, enables, ``irq`` register    300
 ==================  =====  ================================================  ============
 
-The units add up to 44,150 cells. The rest of the 50,000 is left for buffering,
-the clock tree, hold repair and scan. All counts are estimates until the first
-synthesis.
+The estimates add up to 44,150 cells. The first synthesis of the whole RTL gave
+39,918 cells, and the synthesis of the frozen RTL 40,762. The planned size was
+therefore corrected at RTL freeze to 41,000 cells, the full function at
+``COMPRESS_BYTES`` = 32. Sign-off allows 1.5 times the planned size, which
+leaves room for the clock tree, hold repair, port buffers and scan.
 
 4.2 Compressor width
 --------------------
 
-The parameter ``COMPRESS_BYTES`` (W) sets the compressor width. W = 32 is
-planned and W = 16 is accepted. W is changed to 16 only if the first synthesis
-at 16 comes nearer 50,000 cells. The strobe interval follows W, so the
-compressor takes one slice a cycle at either width, as the table shows.
+The parameter ``COMPRESS_BYTES`` (W) sets the compressor width. W = 32 was
+planned and W = 16 accepted, and the choice was made at the first synthesis.
+W = 32 gave 39,918 cells and W = 16 about 34,800, so W stays at 32, the nearer
+of the two to the first estimate of about 50,000 cells. The strobe interval
+follows W, so the compressor takes one slice a cycle at either width, as the
+table shows.
 
 ======================================  ===========  ===========
 Quantity                                W = 32       W = 16
@@ -472,33 +478,30 @@ mean arrival, and hold buffers at these pins are expected at FF.
 9.1 Outline
 -----------
 
-The outline is a rectangle of about 2:1 with its long side south, sized for 48%
-utilization of the core by standard cells and macros. The planned figures are
-derived below.
+The outline is a 2:1 rectangle with its long side south, sized for 48%
+utilization of the core by standard cells and macros. It was derived from the
+first synthesis as shown below. Both sides of the core are rounded to 2.16 um
+(eight rows, 45 M4 tracks), so that the rows, the M4 tracks and the SRAM pins
+share one grid.
 
-==========================  ===============================  ==============
-Item                        Derivation                       Area (um2)
-==========================  ===============================  ==============
-standard cells              about 50,000 cells, planned      6,500
-SRAM                        20 x 16.72 x 42.0                14,045
-PLL                         24 x 20                          480
-instances                   sum                              21,025
-core at 48% utilization     21,025 / 0.48                    43,802
-core at 2:1                 296 x 148, width from            43,808
-                            (2 x 43,802)^0.5
-==========================  ===============================  ==============
+==========================  ===================================  ==============
+Item                        Derivation                           Area (um2)
+==========================  ===================================  ==============
+standard cells              first synthesis                      5,540
+SRAM                        20 x 16.72 x 42.0                    14,045
+PLL                         24 x 20                              480
+instances                   sum                                  20,065
+core at 48% utilization     20,065 / 0.48                        41,802
+core at 2:1                 289.1 x 144.6 um, rounded to         41,888
+                            289.44 x 144.72 um
+die                         core with 2.16 um on each side,      43,782
+                            293.76 x 149.04 um
+==========================  ===================================  ==============
 
-The outline is fixed at RTL freeze. The RTL was frozen at commit 073884b, and
-the synthesis of that RTL (40,783 cells, 20,103 um2 of instances with the SRAMs
-and the PLL at the floorplan) fills the fixed core below to 48.0%.
-
-==========================  ==============================
-Item                        Frozen figure
-==========================  ==============================
-die                         293.76 x 149.04 um
-core                        289.44 x 144.72 um (41,888 um2)
-utilization at floorplan    48.0%
-==========================  ==============================
+The outline is fixed at RTL freeze, and the RTL was frozen at commit 073884b.
+The synthesis of the frozen RTL gives 20,103 um2 of instances at the
+floorplan, which fills the core to 48.0%. Sign-off holds the die area between
+43,700 and 43,800 um2 as a goal.
 
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test.
@@ -539,6 +542,11 @@ signal pins are on its west side on M4, and its ``VDDA`` and ``VSS`` pins are
 on M7. Signals use M1 to M7 only. M7 runs vertically and M6 horizontally, so
 long horizontal runs of signals and clocks are on M6 or below.
 
+The lock filter runs on the raw PLL output, which has no tree. Its registers
+are therefore fenced in a region just west of the root cells beside the PLL,
+so that the PLL output drives a short wire. Each tie-high load gets its own
+tie cell, placed next to it, to avoid long tie nets across the die.
+
 9.3 Pins
 --------
 
@@ -560,6 +568,10 @@ sit side by side (chains j, j + 8W, j + 16W and so on, or j, j + 256, j + 512
 and j + 768 at W = 32), with j rising from west to east. Each slice mux then
 takes its inputs from neighbouring pins. The order depends on W and is fixed
 with it.
+
+Every data port has a buffer at its pin, so the port sees one known load or
+driver. The clock inputs feed their muxes directly, and ``dbg_clk_out`` is
+driven from the clock tree.
 
 10 Clock tree
 =============
@@ -587,42 +599,56 @@ total                                      340 ps
 
 The clock cells are SLVT. The root sits just west of the PLL keep-out. The tree
 is a fishbone. The root drives an M6 run along the north band to the middle of
-the block, where an M7 trunk with a double-width rule turns down to the channel
-between the SRAM rows. An M6 spine runs along that channel, and M7 ribs leave
-it to the north and south at the five SRAM pin channels only, because ribs in
-the margins carried too few registers and came out early. The trunk meets the
-spine at its middle so that both halves of the spine are alike. The longest route, from the root to the
-southwest corner, is about 405 um. Each clock gate is the leaf driver of its
-gated group and counts as a tree level. The gated nets are listed in the tree
-build and balanced before timing repair. Each SRAM pair has a separate leaf
-driver, sized for a load of about 67 fF against about 25 fF on an ordinary leaf
-(estimates).
+the block, where an M7 trunk turns down to the channel between the SRAM rows.
+An M6 spine runs along that channel, and M7 ribs leave it to the north and
+south at the five SRAM pin channels only, because ribs in the margins carried
+too few registers and came out early. The trunk meets the spine at its middle
+so that both halves of the spine are alike. The longest route, from the root to
+the southwest corner, is about 405 um. The root run, the trunk and the spine
+have a routing rule that doubles their spacing. The rule keeps the default
+width, because a doubled width is an even multiple of the M4 minimum width,
+which the design rules forbid at the via stacks of the trunk buffers. Each
+clock gate is the leaf driver of its gated group and counts as a tree level.
+The gated nets are listed in the tree build and balanced before timing repair.
+Each SRAM pair has a separate leaf driver, sized for a load of about 67 fF
+against about 25 fF on an ordinary leaf (estimates).
 
 The SRAM clock pins are taken from the tree level that the timer measures 20 to
 40 ps ahead of their write registers, to meet the SRAM hold requirement without
-hold buffers. At
-FF the write registers give about 44 to 50 ps from clock to QN, against 50 ps
-of SRAM hold plus 8 ps of uncertainty, which would leave all 1,480 SRAM inputs
-(20 x 74) 8 to 14 ps short. With the earlier clock the margin becomes 6 to 32
-ps. The write path pays 20 to 40 ps of its roughly 700 ps of setup slack, and
-the read path gains the same. These figures rest on the typical-only SRAM model
-and are estimates. The offset is intended and is reported beside the skew.
+hold buffers. At FF the write registers give about 44 to 50 ps from clock to
+QN, against 50 ps of SRAM hold plus 8 ps of uncertainty, which would leave all
+1,480 SRAM inputs (20 x 74) 8 to 14 ps short. With the earlier clock the margin
+becomes 6 to 32 ps. The write path pays 20 to 40 ps of its roughly 700 ps of
+setup slack, and the read path gains the same. These figures rest on the
+typical-only SRAM model and are estimates. The offset is intended and is
+reported beside the skew.
+
+In the ``shift`` mode ``scan_clk`` enters the debug tree at the test clock mux
+beside the PLL and the APB tree at its own mux near the west edge. Chains and
+data paths cross between the two trees, so the leg to the APB mux is delayed
+by delay cells until both trees see ``scan_clk`` within 8 ps of each other. The
+long leg to the debug mux has a repeater at least every 70 um.
 
 A trial tree was built on the placed trial netlist before RTL freeze.
 
 11 Power grid
 =============
 
-11.1 Bumps and layers
----------------------
+11.1 Bumps, supply pins and layers
+----------------------------------
 
-The block is fed by flip-chip bumps, each landing a 16 um pad on M9. ``VDD``
-bumps sit on a 50 um grid, and ``VSS`` bumps on the same grid moved 25 um in x
-and in y, so each rail has a bump every 50 um. The grid origin is chosen so
-that one ``VDD`` site lands on the centre of the PLL, and that site carries
-``VDDA``. Over the planned core this gives about 18 sites for each rail (six
-columns by three rows), one of the ``VDD`` sites being given to ``VDDA``. The
-grid uses the layers listed below.
+The block is fed from flip-chip bumps that the chip places over it. The bump
+sites are 16 um on a 50 um pitch. ``VDD`` sites sit on a grid whose origin is
+the centre of the PLL, and ``VSS`` sites on the same grid moved 25 um in x and
+in y, so each rail has a bump every 50 um. The site at the PLL centre carries
+``VDDA``. The frozen outline holds 17 ``VDD`` sites, 15 ``VSS`` sites and the
+``VDDA`` site.
+
+The block draws no bump pad, because a 16 um pad breaks the 2 um maximum width
+of M9. Its ``VDD``, ``VSS`` and ``VDDA`` pins are its M9 supply straps. The
+sites are listed for the chip in ``signoff/jonquil_ccu_bumps.toml``, which
+``make bumps`` writes from the power grid together with the feed points for
+sign-off. The grid uses the layers listed below.
 
 ==============  ============================================================
 Layers          Use
@@ -630,19 +656,27 @@ Layers          Use
 M1, M2          standard-cell rails
 M4              SRAM supply pins, inside the macros
 M5, M6          straps, with M5 straps over each SRAM joined to its M4 pins
-M7, M8, M9      mesh under the bumps, pads on M9
+M7, M8          mesh
+M9              ``VDD`` and ``VSS`` straps in 16 um bands under the bump
+                columns, three 3 um straps to a band and the ``VDD`` and
+                ``VSS`` bands 25 um apart, which are the ``VDD`` and ``VSS``
+                pins
+M9              three 1.6 um ``VDDA`` straps over the PLL, which are the
+                ``VDDA`` pin
 M7              PLL ``VDDA`` and ``VSS`` pins
 ==============  ============================================================
 
-``VDDA`` runs from its bump down to the PLL pins and feeds nothing else. The
-``VDD`` mesh leaves the PLL area to it.
+``VDDA`` runs from the M9 straps over the PLL through M8 straps down to the PLL
+pins and feeds nothing else. The core grid is kept out of the PLL corner on M7
+to M9.
 
 11.2 Static drop
 ----------------
 
 The whole static drop budget belongs to this block, because it is one level.
-Sign-off feeds each net at the straps under its pads, so the drop in the bumps
-and the package is the chip's. The budgets at SS (0.63 V) are listed below.
+Sign-off feeds each net at three points on every M9 strap under each of its
+sites, so the drop in the bumps and the package is the chip's. The budgets at
+SS (0.63 V) are listed below.
 
 ======  ======  ========  ================================================
 Net     Limit   Drop      Current
@@ -654,9 +688,9 @@ VDDA    2%      12.6 mV   3 mA for the PLL
 ======  ======  ========  ================================================
 
 ``VDDA`` feeds a single load, so its budget is a resistance. The path from the
-``VDDA`` bump to the PLL pins must stay below 12.6 mV / 3 mA = 4.2 ohm. The
+``VDDA`` site to the PLL pins must stay below 12.6 mV / 3 mA = 4.2 ohm. The
 logic's share of the ``VDD`` current comes from the power check on the workload
-activity. The drop is first checked at the floorplan with the real bump list,
+activity. The drop is first checked at the floorplan with the real site list,
 and ``VDDA`` is checked by a project script because its limit is tighter than
 the sign-off limit of 3%.
 
@@ -669,8 +703,7 @@ counted over the standard cells of the final netlist, taps and fillers aside.
 =======  ============================================  ==============================
 Flavour  Use                                           Limit
 =======  ============================================  ==============================
-SLVT     clock cells, paths that need it               at most 25% of cells (12,500
-                                                       of 50,000)
+SLVT     clock cells, paths that need it               at most 25% of cells
 LVT      flops and most logic
 RVT      hold buffers, preferred
 =======  ============================================  ==============================
@@ -818,20 +851,35 @@ Sign-off is ``signoff run signoff/jonquil_ccu.toml``. It times both modes at
 the SS corner with maximum RC and the FF corner with minimum RC, on extracted
 parasitics with 5% OCV, and covers the testbench on RTL and netlists,
 equivalence, crossings, layout, power, static drop, DRC and LVS. The block is
-one level, so its timing is already flat. The targets that the command does not
-measure are checked by the project's own scripts, as listed below.
+one level, so its timing is already flat.
 
-=================================================  ===========================================
+``make signoff`` builds the block from a clean checkout. After routing it runs
+the ECO stage, which repairs timing on the routed database, and it writes the
+views, runs the sign-off command on the ECO stage's output and then runs the
+project's own checks. Sign-off times each mode from its own constraint file,
+which holds ``test_mode`` and ``scan_en`` by case analysis. The flow repairs
+timing from one merged file instead, which holds the functional and the shift
+constraints together, leaves ``test_mode`` and ``scan_en`` free and makes
+``scan_clk`` exclusive with the functional clocks. Hold between the clock
+trees in the ``shift`` mode is repaired in this way.
+
+The targets that the command does not measure are checked by the project's own
+scripts, as listed below. Each one reads the ECO stage's output where it reads
+a database.
+
+=================================================  =============================================
 Target                                             Check
-=================================================  ===========================================
-insertion, skew, SRAM offset, ``dbg_clk_out``      clock report script on the routed database
-``VDDA`` drop within 2%                            static drop script for ``VDDA``
-SLVT share within 25%                              cell count script on the final netlist
-shift through every chain                          scan shift simulation
-no control output unknown after reset              four-state simulation in Icarus
-floorplan and scan targets                         check in CI on the placed design and the
-                                                   flow settings
-=================================================  ===========================================
+=================================================  =============================================
+insertion, skew, SRAM offset, ``dbg_clk_out``      clock report (``make clock_report_final``)
+``VDDA`` drop within 2%                            ``checks/vdda_drop.py`` on sign-off's drop
+                                                   files
+SLVT share within 25%                              ``checks/vt_share.tcl``
+shift through every chain, held outputs            ``checks/scan_shift.sh``
+no control output unknown after reset              ``checks/reset_xcheck.sh``, four-state RTL
+                                                   simulation in Icarus
+floorplan and scan targets                         ``make check_floorplan`` on the placed design
+                                                   in CI, ``make check_routed``
+=================================================  =============================================
 
 The floorplan and scan targets are the utilization, the keep-outs, the pin
 sides, the macro orientation, the chains and the routing layers.
