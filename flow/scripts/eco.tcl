@@ -82,7 +82,9 @@ set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL */HB*_AS
 set delay_cells  [get_lib_cells */HB*xp67_ASAP7_75t_R]
 set_dont_use $fast_buffers
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
+# Setup keeps 10 ps in hand, because the new buffers' nets are estimated,
+# not extracted. A trial with none left -5.8 ps on a handshake port path.
+repair_timing -hold -hold_margin 3 -setup_margin 10 -max_buffer_percent 5
 unset_dont_use $fast_buffers
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -191,7 +193,8 @@ proc overlaps_changed_cell {x1 y1 x2 y2} {
 # net loaded, as long and as large as a full route, and cannot move the old
 # wires that block a new cell's pins. A net whose M1, V1 or M2 shapes lie on
 # or beside a new or resized cell is routed again instead, since those shapes
-# take that cell's pin access.
+# take that cell's pin access. The held nets' own wires are detached while the
+# router runs, because it clears the wires of every net when it writes back.
 set pin_layers [list [[$block getTech] findLayer M1] [[$block getTech] findLayer M2]]
 set path_itr   [odb::new_dbWirePathItr]
 set wire_path  [odb::new_dbWirePath]
@@ -251,7 +254,9 @@ foreach net [$block getNets] {
   }
   $net clearGuides
   $net setSpecial
-  lappend held $net
+  set wire [$net getWire]
+  $wire detach
+  lappend held [list $net $wire]
 }
 utl::report "eco: [dict size $touched] nets routed again, [llength $held] nets held"
 
@@ -282,15 +287,12 @@ foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $acce
 detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
 
 # Held nets back to plain nets with their own wires
-foreach net $held {
+foreach pair $held {
+  lassign $pair net wire
   foreach special_wire [$net getSWires] { odb::dbSWire_destroy $special_wire }
   $net clearSpecial
+  $wire attach $net
 }
-set unrouted 0
-foreach net $held {
-  if {[$net getWire] eq "NULL"} { incr unrouted }
-}
-if {$unrouted} { utl::error FLW 62 "$unrouted held nets lost their wires in the router" }
 
 set fill_cells [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
 filler_placement $fill_cells
