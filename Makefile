@@ -59,9 +59,12 @@ checks:
 	python3 checks/vdda_drop.py $(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS passes --record or --release to the sign-off run
+SIGNOFF_FLAGS ?=
+
 signoff: eco views
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

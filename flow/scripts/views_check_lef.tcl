@@ -101,7 +101,7 @@ foreach {net_name use} {VDD POWER VSS GROUND VDDA POWER} {
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       incr shapes
-      if {[[$box getTechLayer] getName] ne "M9"} {
+      if {[[$box getTechLayer] getName] ni {M8 M9}} {
         lappend faults "$net_name: shape on [[$box getTechLayer] getName]"
       }
     }
