@@ -2,9 +2,9 @@
 .. closure.rst   Causes and fixes of the first sign-off run's misses
 .. ============================================================================
 
-=========================
+==========================
 Closure of sign-off misses
-=========================
+==========================
 
 1 Starting point
 ================
@@ -111,9 +111,157 @@ than 36 ps ahead.
 8 ECO stage
 ===========
 
-See section 9 for the ECO stage's run in the closure build.
+The earlier attempts stopped in get_property on a path object, reported
+1,094,902 router violations after extracting in the session, and were
+stopped at 601 violations at 60% of the incremental route's first pass. The
+violation count was not the real fault. Since every net of the final
+database had wires, the router ran its first passes over every tile with all
+45,000 nets loaded, as long and as large as a full route (24.2 GB at 60%),
+and the old wires could not move out of the new cells' pin access:
+
+.. code-block:: text
+
+   Done with 214974 vertical wires in 11 frboxes and 160942 horizontal wires in 6 frboxes.
+   Completing 30% with 313 violations.  elapsed time = 00:06:35, memory = 23479.56 (MB).
+   Completing 60% with 601 violations.  elapsed time = 00:13:14, memory = 24184.27 (MB).
+
+The violations themselves were ordinary first-pass markers on M2 (end-of-line
+keep-out, shorts and spacing) of the rerouted nets. A first complete route
+then crashed in the router's write-back (dbITerm::setAccessPoint), because the
+new cells had no pin access entries, and a second lost the wires of every
+net it was not routing.
+
+The stage now routes only the nets on new or resized cells, the nets whose
+pin count changed, those named in the router report, and those whose M1 to M2
+shapes touch a new cell. Every other net is held as special wiring with its
+own wire detached while the router runs, pin access is recomputed for every
+cell, and the held nets get their wires back afterwards. Hold repair keeps
+10 ps of setup, because the new nets are estimated, not extracted.
+
+The trial ran on the first run's final database with the functional
+constraints at 4 threads:
+
+=====  =========  =========  ==========================  =====================================
+Trial  Wall time  Peak RSS   Violations per pass         Result
+=====  =========  =========  ==========================  =====================================
+1      36.7 min   15.6 GB    1319, 212, 116, 1, 0        crash in the router's write-back
+2      34.9 min   15.6 GB    same                        held nets lost their wires
+3      42.5 min   15.6 GB    same                        complete, 0 violations, 0 antennas
+=====  =========  =========  ==========================  =====================================
+
+Trial 3 took hold at FF from -15.5 to +2.7 ps (flow estimate) with 553 hold
+buffers, but setup at SS from +9.3 to -5.8 ps on one handshake port path,
+which led to the setup margin above. That margin has not been tried on that
+database.
 
 9 Closure run
 =============
 
-To be filled from the closure run.
+``make signoff NUM_CORES=8 THREADS=8`` ran in a clean clone with an empty
+build folder from c5e1d64. The ECO script was updated in the clone (1f73bb4)
+before the ECO stage ran, and the build stopped at the abstract check, which
+still allowed supply pins on M9 alone. After that fix (a3ddc0a) the same
+command with ``SIGNOFF_FLAGS=--record`` ran the ECO stage again (its digest now
+reads the router report), then the views, the whole sign-off command and the
+own checks. Every stage therefore ran with the inputs of a3ddc0a. Detailed
+routing took 72 min and converged to 0 violations, the ECO stage 20 min at
+12.6 GB.
+
+The verdict was SIGNOFF FAIL with 22 checks passed. Slack and electrical were
+open under their rows, routing failed, and drc and clocks failed only on their
+pending rows, which had no miss left under them:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        47 of 48 items passed
+   FAIL  routing      4 of 6 items passed
+   FAIL  drc          3 of 4 items passed
+   FAIL  clocks       13 of 14 items passed
+   drc pending/* nothing fails under the pending row jonquil_ccu:drc: remove the row
+   slack hold/shift/FF -0.005097 ns (at least 0), dom_drain_ack[13] to
+         u_sequencer.drain_ack_pin[13]$_DFF_P_/D; 7 of 17722 endpoints miss
+   routing rules/Corner_Spacing/M2 5, rules/Corner_Spacing/M4 1
+
+The classes before and after are listed below.
+
+=========================  ===============================  ===============================
+Class                      First full run (e82e262)         Closure run (a3ddc0a)
+=========================  ===============================  ===============================
+hold, shift, SS / TT / FF  -323.0 / -275.7 / -251.2 ps      +4.1 / +6.0 / -5.1 ps
+hold, func, SS / TT / FF   +11.6 / +3.5 / -7.4 ps           +13.6 / +7.6 / +4.1 ps
+setup, func, SS            +0.9 ps                          +27.9 ps
+output hold and removal    -215 and -65 ps                  met
+slew over the limit        71 pins, 0.73 ns                 2 pins, 0.52 ns
+ports without a buffer     45                               0
+lock filter clock slew     383 ps                           met (26.4 ps worst clock slew)
+u_pll/CLKOUT load          55 fF                            met
+DRC beyond stock           23 markers in 2 rules            0
+routing check              pass                             6 corner-spacing markers
+SRAM clock offset          19.0 to 40.2 ps                  27.1 to 41.7 ps
+insertion, skew            307.9 ps, 31.4 ps                300.7 ps, 31.7 ps
+drop VDD / VSS / VDDA      1.26 / 2.20 / 0.50%              1.23 / 2.19 / 0.56%
+placed cells, utilization  43,062, 51.0%                    45,726, 51.5%
+SLVT share                 11.9%                            11.4%
+=========================  ===============================  ===============================
+
+The remaining misses have these causes.
+
+- Hold in shift mode at FF: the seven endpoints are the pin registers of the
+  domain acknowledges. Their clock reaches them 50 ps after the register that
+  the shift budget counts from (0.3322 against 0.2824 ns at FF), and each path
+  holds one HB4xp67 and the port buffer. The ECO stage kept 10 ps of
+  functional setup on those paths, and its last step adds a delay cell only
+  where 60 ps of setup are left. A smaller delay cell at those seven pins is
+  the next step.
+- Slew on two lock filter set pins: the registers are moved into the fence
+  after global placement, but the tie cells that repair_tie_fanout made for
+  them stay where the placer had put the registers, about 230 um away. The
+  fence step must move those tie cells too.
+- Routing: six corner-spacing markers, which the router itself did not report.
+  They lie on nets that the ECO stage rerouted beside nets held as special
+  wiring, so the held nets' corners were most likely not checked against the
+  new wires. The final database before the ECO was not checked by sign-off in
+  this run.
+- SRAM clock offset: the tree stage put every pair within 28.1 to 36.2 ps on
+  estimated wires, and the pair of image SRAMs 4 to 7 moved up by about 5 ps
+  after routing. The trim target of 36 ps leaves too little room for that.
+
+The five worst paths of each bar that binds are listed below, from sign-off's
+reports of the closure run. All five functional setup paths at SS are on the
+handshake, which leaves 292 ps inside the block on each side. At FF the
+handshake inputs hold +7.2 ps in functional mode and -5.1 ps in shift mode.
+
+==============  =========  =============================================================
+Bar             Slack      Path
+==============  =========  =============================================================
+setup func SS   +27.9 ps   u_sequencer.drain_req_pin[3] to dom_drain_req[3]
+setup func SS   +34.0 ps   u_sequencer.stop_req_pin[9] to dom_stop_req[9]
+setup func SS   +35.6 ps   dom_stop_ack[4] to u_sequencer.stop_ack_pin[4]
+setup func SS   +37.5 ps   dom_drain_ack[3] to u_sequencer.drain_ack_pin[3]
+setup func SS   +39.8 ps   dom_stop_ack[3] to u_sequencer.stop_ack_pin[3]
+hold func FF    +4.1 ps    u_dump.u_image_mem.image_data[578] to image SRAM 9
+hold func FF    +4.8 ps    u_dump.u_compress.packed_data[83] to packed_data[147]
+hold shift FF   -5.1 ps    dom_drain_ack[13] to u_sequencer.drain_ack_pin[13]
+hold shift FF   -4.7 ps    dom_stop_ack[10] to u_sequencer.stop_ack_pin[10]
+hold shift FF   -4.1 ps    dom_drain_ack[9] to u_sequencer.drain_ack_pin[9]
+hold shift FF   -4.0 ps    dom_stop_ack[9] to u_sequencer.stop_ack_pin[9]
+hold shift FF   -3.5 ps    dom_stop_ack[13] to u_sequencer.stop_ack_pin[13]
+hold shift SS   +4.1 ps    apb_psel to u_apb.request_tag
+==============  =========  =============================================================
+
+The worst shift path at FF, as sign-off reports it:
+
+.. code-block:: text
+
+     0.2824 ^ u_dump.u_image_mem.image_data[1009]$_DFFE_PP_/CLK   (budget reference)
+     0.2830 v dom_drain_ack[13] (in)
+     0.3240 v hold9508/Y (HB4xp67_ASAP7_75t_R)
+     0.3385 v port_buffer_898063/Y (BUFx2_ASAP7_75t_L)
+     0.3395 v u_sequencer.drain_ack_pin[13]$_DFF_P_/D
+     0.3322 ^ u_sequencer.drain_ack_pin[13]$_DFF_P_/CLK
+     0.3446   data required time
+    -0.0051   slack (VIOLATED)
+
+A separate ``signoff run --release`` of the same database, with its own
+output folder, gave the verdict listed in the README.

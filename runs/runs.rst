@@ -12,27 +12,44 @@ setup uncertainty, hold at FF with 8 ps. Figures before routing use
 placement or global-route parasitics, and figures with the SRAMs rest on
 their typical view, so every figure here is an estimate until sign-off.
 
-=====  ===================  ==============  ==========  ===========  ==========  ==========  =====  ==========  ======================================
-Run    Stage reached        Setup WNS (ps)  TNS (ps)    Hold (ps)    Overflow    DRC         Area   Cells       Record
-=====  ===================  ==============  ==========  ===========  ==========  ==========  =====  ==========  ======================================
-1      synthesis            n/a             n/a         n/a          n/a         n/a         19,773 39,918      synthesis_width
-2      placement            +22.9           0           -12.3        n/a         n/a         n/a    n/a         synthesis_width
-3      trial tree           +18.4           0           -57.4        n/a         n/a         n/a    n/a         clock_tree_fishbone
-4      tree, run 4          +3.0            0           -8.0         n/a         n/a         n/a    n/a         clock_tree_fishbone
-5      global route         +1.0            0           -19.1        0           n/a         n/a    n/a         routing
-6      detailed route       n/a             n/a         n/a          0           14,861      n/a    n/a         routing
-7      tree, run 5          +6.5            0           +4.4         n/a         n/a         n/a    n/a         clock_tree_fishbone
-8      detailed route       n/a             n/a         n/a          0           13,793 (1)  n/a    n/a         routing
-9      synthesis, frozen    n/a             n/a         n/a          n/a         n/a         19,818 40,762      netlist_rtl_match
-10     tree, frozen         +2.9            0           +4.6         n/a         n/a         n/a    n/a         signoff_first
-11     global route, frozen +1.2            0           -5.9         0           n/a         n/a    n/a         routing
-12     detailed route       +9.3            0           -15.5        0           0           n/a    43,062      routing
-13     sign-off, final db   +0.9            0           -7.4 (2)     0           23 (3)      21,197 43,062      signoff_first
-=====  ===================  ==============  ==========  ===========  ==========  ==========  =====  ==========  ======================================
+=====  ===================  ==============  ==========  ===========  ==========  ==========  ======  ==========  ======================================
+Run    Stage reached        Setup WNS (ps)  TNS (ps)    Hold (ps)    Overflow    DRC         Area    Cells       Record
+=====  ===================  ==============  ==========  ===========  ==========  ==========  ======  ==========  ======================================
+1      synthesis            n/a             n/a         n/a          n/a         n/a         19,773  39,918      synthesis_width
+2      placement            +22.9           0           -12.3        n/a         n/a         n/a     n/a         synthesis_width
+3      trial tree           +18.4           0           -57.4        n/a         n/a         n/a     n/a         clock_tree_fishbone
+4      tree, run 4          +3.0            0           -8.0         n/a         n/a         n/a     n/a         clock_tree_fishbone
+5      global route         +1.0            0           -19.1        0           n/a         n/a     n/a         routing
+6      detailed route       n/a             n/a         n/a          0           14,861      n/a     n/a         routing
+7      tree, run 5          +6.5            0           +4.4         n/a         n/a         n/a     n/a         clock_tree_fishbone
+8      detailed route       n/a             n/a         n/a          0           13,793 (1)  n/a     n/a         routing
+9      synthesis, frozen    n/a             n/a         n/a          n/a         n/a         19,818  40,762      netlist_rtl_match
+10     tree, frozen         +2.9            0           +4.6         n/a         n/a         n/a     n/a         signoff_first
+11     global rt, frozen    +1.2            0           -5.9         0           n/a         n/a     n/a         routing
+12     detailed route       +9.3            0           -15.5        0           0           n/a     43,062      routing
+13     sign-off, final db   +0.9            0           -7.4 (2)     0           23 (3)      21,197  43,062      signoff_first
+14     floorplan, merged    n/a             n/a         n/a          n/a         n/a         n/a     n/a         closure (4)
+15     global place, fence  n/a             n/a         n/a          n/a         n/a         n/a     n/a         closure (5)
+16     placement            -1316.7         -7,382      n/a          n/a         n/a         n/a     n/a         closure (6)
+17     placement            +2.6            0           -12.0        n/a         n/a         n/a     n/a         closure
+18     tree, merged         +9.1            0           -16.4        n/a         n/a         n/a     45,601      closure
+19     global route         +9.3            0           -5.7         0           n/a         n/a     n/a         closure
+20     detailed route       +37.6           0           -6.3         0           0           n/a     n/a         closure
+21     ECO stage            +26.4           0           -2.8         0           0           n/a     45,726      closure
+22     sign-off, ECO db     +27.9           0           -5.1 (7)     0           6 (8)       21,412  45,726      closure
+=====  ===================  ==============  ==========  ===========  ==========  ==========  ======  ==========  ======================================
 
 Notes: (1) after the first pass, stopped in the second. (2) func mode at FF;
 shift mode misses hold by 323 ps at SS. (3) sign-off drc markers in two rules
-beyond a stock block's; the router left none.
+beyond a stock block's; the router left none. (4) stopped by the flow's
+unconstrained-endpoint check on the root gate's test enable once test_mode
+was free. (5) global placement diverged (GPL-0304) on the lock filter fence.
+(6) a debug clock budget on test_mode timed its paths to the handshake ports
+and irq; stopped. Rows 14 to 18 are the trial build of 802db22's flow in the
+working folder, and from row 18 on both modes are timed together. Rows 19
+to 22 are the closure run in a clean clone. (7) shift mode at FF; func mode
+holds +4.1 ps at FF. (8) corner-spacing markers of sign-off's routing check;
+the deck found nothing beyond a stock block's.
 
 Area is in um2 and counts standard cells and macros. The protocol model and
 testbench runs that changed the RTL are recorded in release_hold.
