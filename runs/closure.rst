@@ -264,4 +264,7 @@ The worst shift path at FF, as sign-off reports it:
     -0.0051   slack (VIOLATED)
 
 A separate ``signoff run --release`` of the same database, with its own
-output folder, gave the verdict listed in the README.
+output folder and the pending list of a3ddc0a, gave SIGNOFF FAIL with 23
+checks passed, record among them (it read the record that the closure run had
+just written). Under the release bars routing, slack and electrical failed as
+open items, and drc and clocks failed again on their stale pending rows.

@@ -25,6 +25,10 @@ because their pending rows no longer had a miss under them, so those rows are
 now removed. With the pending list of this commit the open items are slack,
 electrical and routing, and the project's clock report misses the SRAM clock
 offset by 1.7 ps. Each miss is in `signoff/pending` with its figure and cause.
+A separate `signoff run --release` of the same database (own output folder,
+with the pending list of a3ddc0a) gave SIGNOFF FAIL with 23 passed, record
+among them: routing, slack and electrical failed as open items under the
+release bars, and drc and clocks again on their stale pending rows.
 
 The RTL is frozen at commit 073884b. The planned size is 41,000 cells, and the
 frozen outline is a die of 293.76 x 149.04 um (43,782 um2) and a core of
