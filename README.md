@@ -15,9 +15,10 @@ inside the block (a black box whose views are in `views/`).
 This is release 1.0 of the block, and the block is **not signed off**. The
 release comes from the closure run: `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout with an empty build folder, started at c5e1d64 and
-continued in the same clone at a3ddc0a after two fixes to stages that had not
-yet run (the ECO script and the abstract check), so that every stage ran with
-the inputs of a3ddc0a (runs/closure.rst). Sign-off read the ECO database. Its
+continued in the same clone at a3ddc0a after two fixes: the ECO script,
+updated before the ECO stage ran, and the abstract check, which had stopped
+the build at the views. The ECO stage and the views then ran again, so every
+stage ran with the inputs of a3ddc0a (runs/closure.rst). Sign-off read the ECO database. Its
 verdict was SIGNOFF FAIL with 22 checks passed: slack (hold in shift mode at
 FF, -5.1 ps) and electrical (two tie nets) were open under their pending rows,
 routing failed on six corner-spacing markers, and drc and clocks failed only
