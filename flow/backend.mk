@@ -18,7 +18,7 @@ BACKEND_OPENROAD = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(1).tcl RUN_LOG_
 cts: $(FLOW_BUILD)/4_cts.odb
 
 $(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/place.odb FLOW_FORCE
-	$(call flow_digest,$< $(FLOW_COMMON) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/scan_common.tcl,$(FLOW_KEYS))
+	$(call flow_digest,$< $(FLOW_COMMON) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/scan_common.tcl $(FLOW_SCRIPTS)/mend_hold.tcl,$(FLOW_KEYS))
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
 	$(call BACKEND_OPENROAD,cts,4_cts)
@@ -32,7 +32,7 @@ route: $(FLOW_BUILD)/5_route.odb
 # Global routing and its repair form one stage and detailed routing another,
 # so that a change to the detailed router's settings starts from 5_1_grt.
 $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/4_cts.odb FLOW_FORCE
-	$(call flow_digest,$< $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl,$(FLOW_KEYS))
+	$(call flow_digest,$< $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/mend_hold.tcl,$(FLOW_KEYS))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/route.digest
 	$(call BACKEND_OPENROAD,route,5_1_grt)
@@ -65,7 +65,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/finish.digest
 eco: $(FLOW_BUILD)/6_eco.gds
 
 $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/6_final.gds FLOW_FORCE
-	$(call flow_digest,$< $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/reports/5_route_drc.rpt $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/stream_gds.py,$(FLOW_KEYS))
+	$(call flow_digest,$< $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/reports/5_route_drc.rpt $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/mend_hold.tcl $(FLOW_SCRIPTS)/stream_gds.py,$(FLOW_KEYS))
 
 $(FLOW_BUILD)/6_eco.gds: $(FLOW_BUILD)/eco.digest
 	$(call BACKEND_OPENROAD,eco,6_eco)

@@ -425,6 +425,35 @@ foreach entry $sram_pairs {
   utl::report [format "cts: SRAM driver %s, %.1f to %.1f ps ahead of its writers" [$driver getName] $low $high]
 }
 utl::report "cts: $trims trim buffers ahead of the SRAM drivers"
+
+# A trim buffer is a coarse step. A smaller driver is a fine one, a few ps a
+# size, and takes a pair still more than 33 ps ahead down to that, as long as
+# its earliest SRAM stays 23 ps ahead. Routing moved the SRAMs of the closure
+# run between 3 ps later and 6 ps earlier than these estimates, which leaves
+# 20 to 40 ps after routing.
+set driver_sizes {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set resized 0
+foreach entry $sram_pairs {
+  lassign $entry driver members
+  foreach size $driver_sizes {
+    lassign [pair_window $members] low high
+    if {$high <= 33.0} break
+    set previous [$driver getMaster]
+    $driver swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    lassign [pair_window $members] sized_low sized_high
+    if {$sized_low < 23.0} {
+      $driver swapMaster $previous
+      estimate_parasitics -placement
+      break
+    }
+    incr resized
+  }
+  lassign [pair_window $members] low high
+  utl::report [format "cts: SRAM driver %s (%s), %.1f to %.1f ps ahead of its writers" \
+    [$driver getName] [[$driver getMaster] getName] $low $high]
+}
+utl::report "cts: $resized size steps on the SRAM drivers"
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
@@ -603,6 +632,8 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
 unset_dont_use $fast_buffers
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join $scripts_dir mend_hold.tcl]
+mend_hold 10 10 cts_hold
 
 detailed_placement
 check_placement -verbose

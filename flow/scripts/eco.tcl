@@ -49,7 +49,10 @@ close $drc_stream
 set drc_nets [lmap name $drc_nets {string range $name 4 end}]
 utl::report "eco: [llength $drc_nets] nets with router violations: $drc_nets"
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0 && ![llength $drc_nets]} {
+# Hold is repaired below 3 ps, the margin of the repair itself, since
+# sign-off's own extraction read the fast corner 2 ps worse than this
+# session in the closure run.
+if {$setup_slack >= 0 && $hold_slack >= 3e-12 && $electrical_misses == 0 && ![llength $drc_nets]} {
   utl::report "eco: nothing to fix, the final database is kept as it is"
   write_db $build_dir/6_eco.odb
   write_def $build_dir/6_eco.def
@@ -88,23 +91,10 @@ repair_timing -hold -hold_margin 3 -setup_margin 10 -max_buffer_percent 5
 unset_dont_use $fast_buffers
 set_dont_use $::env(DONT_USE_CELLS)
 
-# repair_timing leaves a few hold endpoints in every round. Register data
-# pins left with a hold miss are read from the pins' own slacks, since the
-# path objects of find_timing_paths crash get_property once repair_timing has
-# changed the netlist. A delay cell goes only where setup has 60 ps to spare.
-set hold_pins {}
-foreach pin [all_registers -data_pins] {
-  set slack [get_property $pin slack_min]
-  if {$slack >= 0 || [get_property $pin slack_max] < 60} continue
-  lappend hold_pins [get_full_name $pin]
-}
-set mended 0
-foreach pin_name $hold_pins {
-  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins $pin_name] \
-    -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
-  incr mended
-}
-utl::report "eco: $mended delay cells at hold endpoints"
+# repair_timing leaves a few hold endpoints in every round, where its one
+# hold buffer would break setup. They get graded delay cells.
+source [file join $scripts_dir mend_hold.tcl]
+mend_hold 3 10 eco_hold
 
 # ==============================================================================
 # Legalization

@@ -48,13 +48,33 @@ set filter_group [odb::dbGroup_create $filter_region lock_filter]
 
 set pll_clock [[[$block findInst u_pll] findITerm CLKOUT] getNet]
 set filter_count 0
+set filter_ties  0
 foreach iterm [$pll_clock getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock] || $inst eq $root_gate} continue
   $filter_group addInst $inst
   $inst setLocation [expr {($fence_x0 + $fence_x1) / 2}] [expr {($fence_y0 + $fence_y1) / 2}]
   incr filter_count
+  # A set or reset pin tied high has a tie cell of its own, which global
+  # placement put beside the register's first place. It moves into the
+  # fence with its register, or its wire stretches to the fence and breaks
+  # the slew limit.
+  foreach input [$inst getITerms] {
+    set tie_net [$input getNet]
+    if {$tie_net eq "NULL" || [$input isOutputSignal] || [$tie_net isSpecial]} continue
+    foreach driver [$tie_net getITerms] {
+      set tie [$driver getInst]
+      if {$tie eq $inst || ![string match TIE* [[$tie getMaster] getName]]} continue
+      if {[llength [$tie_net getITerms]] != 2} {
+        utl::error FLW 70 "tie net [$tie_net getName] of [$inst getName] has other loads"
+      }
+      $filter_group addInst $tie
+      $tie setLocation [expr {($fence_x0 + $fence_x1) / 2}] [expr {($fence_y0 + $fence_y1) / 2}]
+      incr filter_ties
+    }
+  }
 }
+utl::report "place: $filter_ties tie cells moved into the fence with their registers"
 utl::report [format "place: %d lock filter registers fenced at (%.2f %.2f) to (%.2f %.2f)" $filter_count \
   [expr {$fence_x0 / double($dbu)}] [expr {$fence_y0 / double($dbu)}] \
   [expr {$fence_x1 / double($dbu)}] [expr {$fence_y1 / double($dbu)}]]

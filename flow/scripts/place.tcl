@@ -26,8 +26,22 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max([$box xMin], [$die xMin] + $dbu), [$die xMax] - 3 * $dbu) / double($dbu)}]
   set y [expr {min(max([$box yMin], [$die yMin] + $dbu), [$die yMax] - 2 * $dbu) / double($dbu)}]
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
-    -location [list $x $y] -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    # An output's buffer drives the port alone. insert_buffer -net would put
+    # it ahead of the cells inside that read the same net as well, and the
+    # closure run had a BUFx2 in a CRC path so.
+    set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] port_buffer_$port_buffers]
+    set port_net [odb::dbNet_create $block port_buffer_net_$port_buffers]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+  } else {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+  }
   incr port_buffers
 }
 utl::report "place: $port_buffers port buffers"

@@ -50,6 +50,8 @@ if {$setup_slack < 0 || $hold_slack < 8e-12} {
     repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 20
     unset_dont_use $fast_buffers
     set_dont_use $::env(DONT_USE_CELLS)
+    source [file join $scripts_dir mend_hold.tcl]
+    mend_hold 8 10 grt_hold
   }
   detailed_placement
   check_placement -verbose
