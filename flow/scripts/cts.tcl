@@ -426,34 +426,42 @@ foreach entry $sram_pairs {
 }
 utl::report "cts: $trims trim buffers ahead of the SRAM drivers"
 
-# A trim buffer is a coarse step. A smaller driver is a fine one, a few ps a
-# size, and takes a pair still more than 33 ps ahead down to that, as long as
-# its earliest SRAM stays 23 ps ahead. Routing moved the SRAMs of the closure
-# run between 3 ps later and 6 ps earlier than these estimates, which leaves
-# 20 to 40 ps after routing.
-set driver_sizes {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+# A trim buffer is a coarse step. The driver's own cell is a fine one, since
+# it drives two SRAM clock pins: a trial on the placed design of the second
+# closure run put the pair of SRAMs 0 and 1 at 30.2, 23.7 and 13.2 ps ahead
+# with BUFx8 in SLVT, LVT and RVT, and at 22.2 ps with BUFx6f in LVT. A pair
+# still more than 33 ps ahead takes the cell that puts its middle nearest
+# 28 ps, with its earliest SRAM at least 22 ps ahead. Routing moved the SRAMs
+# of the first closure run between 3 ps later and 6 ps earlier than these
+# estimates, which leaves 20 to 40 ps after routing.
+set driver_cells {BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_SL BUFx8_ASAP7_75t_R}
 set resized 0
 foreach entry $sram_pairs {
   lassign $entry driver members
-  foreach size $driver_sizes {
-    lassign [pair_window $members] low high
-    if {$high <= 33.0} break
-    set previous [$driver getMaster]
-    $driver swapMaster [[ord::get_db] findMaster $size]
-    estimate_parasitics -placement
-    lassign [pair_window $members] sized_low sized_high
-    if {$sized_low < 23.0} {
-      $driver swapMaster $previous
-      estimate_parasitics -placement
-      break
+  lassign [pair_window $members] low high
+  if {$high > 33.0} {
+    set original [$driver getMaster]
+    set best $original
+    set best_gap [expr {abs(($low + $high) / 2.0 - 28.0)}]
+    foreach cell $driver_cells {
+      set master [[ord::get_db] findMaster $cell]
+      $driver swapMaster $master
+      lassign [pair_window $members] cell_low cell_high
+      set gap [expr {abs(($cell_low + $cell_high) / 2.0 - 28.0)}]
+      if {$cell_low >= 22.0 && $gap < $best_gap} {
+        set best $master
+        set best_gap $gap
+      }
     }
-    incr resized
+    $driver swapMaster $best
+    if {$best ne $original} { incr resized }
   }
   lassign [pair_window $members] low high
   utl::report [format "cts: SRAM driver %s (%s), %.1f to %.1f ps ahead of its writers" \
     [$driver getName] [[$driver getMaster] getName] $low $high]
 }
-utl::report "cts: $resized size steps on the SRAM drivers"
+utl::report "cts: $resized SRAM drivers given another cell"
+estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

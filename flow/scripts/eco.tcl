@@ -228,10 +228,10 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_eco_congestion.rpt
 
-# Held nets as special wiring
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+# Held nets as special wiring. Their guides are kept aside, for a net that
+# the check below sends back to the router.
+proc hold_net {net} {
+  global held held_guides
   set special_wire [odb::dbSWire_create $net ROUTED]
   foreach shape [wire_shapes $net] {
     if {[lindex $shape 0] eq "via"} {
@@ -242,13 +242,43 @@ foreach net [$block getNets] {
       odb::dbSBox_create $special_wire $layer {*}$box IOWIRE
     }
   }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]]
+  }
+  dict set held_guides [$net getName] $guides
   $net clearGuides
   $net setSpecial
   set wire [$net getWire]
   $wire detach
-  lappend held [list $net $wire]
+  dict set held [$net getName] [list $net $wire]
 }
-utl::report "eco: [dict size $touched] nets routed again, [llength $held] nets held"
+
+# A held net goes back to the router with its old guides and without wires.
+proc release_net {name} {
+  global held held_guides
+  lassign [dict get $held $name] net wire
+  foreach special_wire [$net getSWires] { odb::dbSWire_destroy $special_wire }
+  $net clearSpecial
+  $wire attach $net
+  odb::dbWire_destroy $wire
+  foreach guide [dict get $held_guides $name] {
+    lassign $guide layer via_layer box congested
+    set rect [odb::new_Rect {*}$box]
+    odb::dbGuide_create $net $layer $via_layer $rect $congested
+  }
+  dict unset held $name
+}
+
+set held [dict create]
+set held_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  hold_net $net
+}
+utl::report "eco: [dict size $touched] nets routed again, [dict size $held] nets held"
 
 # ==============================================================================
 # Incremental route
@@ -257,27 +287,161 @@ utl::report "eco: [dict size $touched] nets routed again, [llength $held] nets h
 # The router writes its access points back by the pattern index of each cell.
 # With the final route's patterns beside new cells that have none, that write
 # crashes in dbITerm::setAccessPoint once routing is done, so the catalog is
-# cleared and pin access is computed again for every cell.
-set last_pattern -1
-foreach inst [$block getInsts] {
-  set last_pattern [expr {max($last_pattern, [$inst getPinAccessIdx])}]
-  $inst setPinAccessIdx -1
-}
-foreach lib [[$block getDb] getLibs] {
-  foreach master [$lib getMasters] {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for {set pattern 0} {$pattern <= $last_pattern} {incr pattern} { $mpin clearPinAccess $pattern }
+# cleared and pin access is computed again for every cell before each route.
+proc clear_pin_access {} {
+  set block [ord::get_db_block]
+  set last_pattern -1
+  foreach inst [$block getInsts] {
+    set last_pattern [expr {max($last_pattern, [$inst getPinAccessIdx])}]
+    $inst setPinAccessIdx -1
+  }
+  foreach lib [[$block getDb] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          for {set pattern 0} {$pattern <= $last_pattern} {incr pattern} { $mpin clearPinAccess $pattern }
+        }
       }
     }
   }
+  foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
 }
-foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
 
+clear_pin_access
 detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
 
+# ==============================================================================
+# Check beside the nets routed again
+# ==============================================================================
+
+# The router reported no violation in the closure run, yet sign-off found six
+# corner-spacing markers, each between a net routed again and a held one
+# (run record, section ECO). The router's own checker, run on the layout as
+# it stands with the held nets still special, finds such markers too. It runs
+# on boxes 2 um wider than the nets routed again; a marker that names one of
+# them and a second net sends both back to the router, the held one with its
+# old guides, and every other net stays held. At most three rounds.
+proc net_box {net} {
+  set x1 1e12; set y1 1e12; set x2 -1e12; set y2 -1e12
+  foreach shape [wire_shapes $net] {
+    lassign [lindex $shape 3] a b c d
+    set x1 [expr {min($x1, $a)}]; set y1 [expr {min($y1, $b)}]
+    set x2 [expr {max($x2, $c)}]; set y2 [expr {max($y2, $d)}]
+  }
+  if {$x2 < $x1} { return {} }
+  return [list [expr {int($x1) - 2000}] [expr {int($y1) - 2000}] [expr {int($x2) + 2000}] [expr {int($y2) + 2000}]]
+}
+
+# Boxes are merged while the merged box is no larger than the two apart,
+# since each check costs about 10 s and then grows with its area.
+proc merge_boxes {boxes} {
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set joined 0
+      for {set i 0} {$i < [llength $out]} {incr i} {
+        lassign [lindex $out $i] u1 v1 u2 v2
+        set union [expr {(double(max($x2, $u2)) - min($x1, $u1)) * (double(max($y2, $v2)) - min($y1, $v1))}]
+        set apart [expr {(double($x2) - $x1) * ($y2 - $y1) + (double($u2) - $u1) * ($v2 - $v1)}]
+        if {$union <= $apart} {
+          lset out $i [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} { lappend out $box }
+    }
+    set boxes $out
+  }
+  return $boxes
+}
+
+# Returns the markers that name a net of routed and a second net, each as
+# {type layer nets}. A report that cannot be read stops the stage.
+proc check_beside {routed round} {
+  global build_dir
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach name $routed {
+    set box [net_box [$block findNet $name]]
+    if {[llength $box]} { lappend boxes $box }
+  }
+  set boxes [merge_boxes $boxes]
+  set found {}
+  set index 0
+  foreach box $boxes {
+    set file $build_dir/reports/6_eco_check_${round}_$index.rpt
+    file delete -force $file
+    drt::check_drc -box $box -output_file $file -marker_name eco_check_${round}_$index
+    set category [$block findMarkerCategory eco_check_${round}_$index]
+    if {$category eq "NULL"} { utl::error FLW 71 "router check wrote no markers for $box" }
+    set count [$category getMarkerCount]
+    set read 0
+    if {$count} {
+      if {![file exists $file]} { utl::error FLW 72 "router check wrote no report $file" }
+      set stream [open $file]
+      set text [read $stream]
+      close $stream
+      foreach {all type sources layer} [regexp -all -inline {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text] {
+        incr read
+        set nets {}
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+          set name [string range $source 4 end]
+          set net [$block findNet $name]
+          if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+          if {$net eq "NULL"} { utl::error FLW 76 "$file names unknown net $name" }
+          lappend nets [$net getName]
+        }
+        set nets [lsort -unique $nets]
+        set ours [llength [lmap net $nets {if {$net in $routed} {set net} else continue}]]
+        if {$ours && [llength $nets] > 1} { lappend found [list $type $layer $nets] }
+      }
+      if {$read != $count} { utl::error FLW 73 "$file: $read of $count markers read" }
+    }
+    odb::dbMarkerCategory_destroy $category
+    incr index
+  }
+  utl::report "eco: round $round, [llength $boxes] check boxes, [llength $found] markers beside the nets routed again"
+  foreach marker $found { utl::report "eco: marker [lindex $marker 0] on [lindex $marker 1]: [lindex $marker 2]" }
+  return $found
+}
+
+set routed [dict keys $touched]
+for {set round 1} {1} {incr round} {
+  set markers [check_beside $routed $round]
+  if {![llength $markers]} break
+  if {$round > 3} {
+    utl::warn FLW 74 "[llength $markers] markers left beside the nets routed again after three rounds"
+    break
+  }
+  set again [lsort -unique [concat {*}[lmap marker $markers {lindex $marker 2}]]]
+  # Nets routed in the last round that the markers leave alone are held now.
+  foreach name $routed {
+    if {$name in $again} continue
+    set net [$block findNet $name]
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { hold_net $net }
+  }
+  foreach name $again {
+    if {[dict exists $held $name]} {
+      release_net $name
+    } else {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      if {![llength [$net getGuides]]} { utl::error FLW 75 "net $name has no guides left to route again" }
+    }
+  }
+  utl::report "eco: round $round routes [llength $again] nets again: $again"
+  clear_pin_access
+  detailed_route -output_drc $build_dir/reports/6_eco_drc_$round.rpt -verbose 1
+  set routed $again
+}
+
 # Held nets back to plain nets with their own wires
-foreach pair $held {
+dict for {name pair} $held {
   lassign $pair net wire
   foreach special_wire [$net getSWires] { odb::dbSWire_destroy $special_wire }
   $net clearSpecial
