@@ -256,7 +256,8 @@ proc hold_net {net} {
   dict set held [$net getName] [list $net $wire]
 }
 
-# A held net goes back to the router with its old guides and without wires.
+# A held net goes back to the router without wires; box_guides then gives it
+# new guides.
 proc release_net {name} {
   global held held_guides
   lassign [dict get $held $name] net wire
@@ -319,8 +320,8 @@ detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
 # (run record, section ECO). The router's own checker, run on the layout as
 # it stands with the held nets still special, finds such markers too. It runs
 # on boxes 2 um wider than the nets routed again; a marker that names one of
-# them and a second net sends both back to the router, the held one with its
-# old guides, and every other net stays held. At most three rounds.
+# them and a second net sends both back to the router with new guides (see
+# box_guides), and every other net stays held. At most three rounds.
 proc net_box {net} {
   set x1 1e12; set y1 1e12; set x2 -1e12; set y2 -1e12
   foreach shape [wire_shapes $net] {
@@ -410,6 +411,44 @@ proc check_beside {routed round} {
   return $found
 }
 
+# A net sent back to the router gets new guides: one box over its pins, one
+# global-route cell wider on each side, on M1 to M6. In the second run of
+# 27d5271 the router stopped with DRT-0218 on the guides that a net had kept
+# from the first round (six of its ten pins not covered), and a box that
+# holds every pin cannot leave one out. The box also gives the router more
+# room than the old guides, in which it had left the markers.
+proc box_guides {net} {
+  set block [ord::get_db_block]
+  set tech [[$block getDb] getTech]
+  # the global-route cell of this flow (GCELLGRID STEP 570 in the router log)
+  set step 570
+  set x1 1e12; set y1 1e12; set x2 -1e12; set y2 -1e12
+  set boxes {}
+  foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+  foreach box $boxes {
+    set x1 [expr {min($x1, [$box xMin])}]; set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]; set y2 [expr {max($y2, [$box yMax])}]
+  }
+  if {$x2 < $x1} { utl::error FLW 77 "net [$net getName] has no pins to give guides" }
+  set die [$block getDieArea]
+  set x1 [expr {max([$die xMin], (int($x1) / $step - 1) * $step)}]
+  set y1 [expr {max([$die yMin], (int($y1) / $step - 1) * $step)}]
+  set x2 [expr {min([$die xMax], (int($x2) / $step + 2) * $step)}]
+  set y2 [expr {min([$die yMax], (int($y2) / $step + 2) * $step)}]
+  $net clearGuides
+  for {set level 1} {$level <= 6} {incr level} {
+    set layer [$tech findLayer M$level]
+    set above [$tech findLayer M[expr {$level + 1}]]
+    if {$level > 1} {
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+    if {$level < 6} {
+      odb::dbGuide_create $net $layer $above [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+  }
+}
+
 set routed [dict keys $touched]
 for {set round 1} {1} {incr round} {
   set markers [check_beside $routed $round]
@@ -431,8 +470,8 @@ for {set round 1} {1} {incr round} {
     } else {
       set net [$block findNet $name]
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      if {![llength [$net getGuides]]} { utl::error FLW 75 "net $name has no guides left to route again" }
     }
+    box_guides [$block findNet $name]
   }
   utl::report "eco: round $round routes [llength $again] nets again: $again"
   clear_pin_access
