@@ -223,6 +223,30 @@ foreach net [$block getNets] {
 }
 utl::report "eco: $near_cells nets with M1, V1 or M2 shapes on or beside new cells"
 
+# A cell's pin access is chosen for all its pins together. When only some of
+# its nets were routed again, the new access of one pin could sit against the
+# held wire of the next: in the second closure run, four end-of-line markers
+# that the router could not clear lay between pins A and B of one cell, on a
+# routed and a held net. Every other signal net on a cell of a routed net is
+# therefore routed again too, except clock nets and nets of more than 12 pins,
+# whose wires are left as they are.
+set siblings 0
+foreach name [dict keys $touched] {
+  set net [dict get $touched $name]
+  foreach iterm [$net getITerms] {
+    foreach other [[$iterm getInst] getITerms] {
+      set sibling [$other getNet]
+      if {$sibling eq "NULL" || [$sibling isSpecial]} continue
+      if {[dict exists $touched [$sibling getName]]} continue
+      if {[$sibling getSigType] ne "SIGNAL" || [llength [$sibling getITerms]] > 12} continue
+      if {[$sibling getWire] eq "NULL"} continue
+      dict set touched [$sibling getName] $sibling
+      incr siblings
+    }
+  }
+}
+utl::report "eco: $siblings more nets on the cells of those nets"
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -254,23 +278,6 @@ proc hold_net {net} {
   set wire [$net getWire]
   $wire detach
   dict set held [$net getName] [list $net $wire]
-}
-
-# A held net goes back to the router without wires; box_guides then gives it
-# new guides.
-proc release_net {name} {
-  global held held_guides
-  lassign [dict get $held $name] net wire
-  foreach special_wire [$net getSWires] { odb::dbSWire_destroy $special_wire }
-  $net clearSpecial
-  $wire attach $net
-  odb::dbWire_destroy $wire
-  foreach guide [dict get $held_guides $name] {
-    lassign $guide layer via_layer box congested
-    set rect [odb::new_Rect {*}$box]
-    odb::dbGuide_create $net $layer $via_layer $rect $congested
-  }
-  dict unset held $name
 }
 
 set held [dict create]
@@ -464,18 +471,42 @@ for {set round 1} {1} {incr round} {
     set net [$block findNet $name]
     if {![$net isSpecial] && [$net getWire] ne "NULL"} { hold_net $net }
   }
+  # The wires of the round before are kept aside, detached, so that a round
+  # in which the router stops can be undone.
+  set kept [dict create]
   foreach name $again {
+    set net [$block findNet $name]
     if {[dict exists $held $name]} {
-      release_net $name
+      lassign [dict get $held $name] net wire
+      foreach special_wire [$net getSWires] { odb::dbSWire_destroy $special_wire }
+      $net clearSpecial
+      dict unset held $name
     } else {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { $wire detach }
     }
-    box_guides [$block findNet $name]
+    if {$wire ne "NULL"} { dict set kept $name $wire }
+    box_guides $net
   }
   utl::report "eco: round $round routes [llength $again] nets again: $again"
   clear_pin_access
-  detailed_route -output_drc $build_dir/reports/6_eco_drc_$round.rpt -verbose 1
+  if {[catch {detailed_route -output_drc $build_dir/reports/6_eco_drc_$round.rpt -verbose 1} message]} {
+    # Undo the round: the nets get back the wires of the round before.
+    dict for {name wire} $kept {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      $wire attach $net
+    }
+    utl::warn FLW 78 "round $round: the router stopped ($message); [llength $markers] markers stay, with the wires of the round before"
+    break
+  }
+  # The kept wires go with a scratch net.
+  set index 0
+  dict for {name wire} $kept {
+    set scratch [odb::dbNet_create $block eco_scratch_${round}_[incr index]]
+    $wire attach $scratch
+    odb::dbNet_destroy $scratch
+  }
   set routed $again
 }
 
