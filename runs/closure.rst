@@ -268,3 +268,176 @@ output folder and the pending list of a3ddc0a, gave SIGNOFF FAIL with 23
 checks passed, record among them (it read the record that the closure run had
 just written). Under the release bars routing, slack and electrical failed as
 open items, and drc and clocks failed again on their stale pending rows.
+
+10 Second closure run
+=====================
+
+Each miss of the closure run was traced further, and the fix went into the
+stage that made it (d8d7f62 and 27d5271).
+
+Shift hold at the handshake pin registers. The hold repair of OpenROAD
+inserts only HB4xp67 (about 41 ps at FF and 103 ps at SS on these paths),
+while functional setup at SS leaves 28 to 85 ps on the same paths with the
+590 ps input budget. One such cell breaks setup, so the repair stopped
+(RSZ-0064) at -15.1 ps after the tree (stop_ack_pin[7]) and -5.7 ps after
+global routing, and the closure ECO skipped the pins because its rule wanted
+60 ps of setup before adding an HB2. A new step (flow/scripts/mend_hold.tcl)
+runs after each hold repair: for every data pin still under its margin it
+tries BUFx2, HB1, HB2, HB3 and HB4 in that order and keeps the smallest that
+lifts hold over the margin while setup keeps 10 ps, and removes the others.
+It runs at the tree (10 ps margin), at global route (8 ps) and in the ECO
+stage (3 ps). On the closure database it added 24 cells at 24 endpoints and
+left none short.
+
+Tie cells of the lock filter. The fence step moved the eleven registers next
+to the PLL, but the tie cells that the floorplan had made for their set and
+reset pins stayed where global placement had put the registers. The fence
+step now moves each register's tie cell into the fence with it (12 cells)
+and stops with an error if the tie net has another load.
+
+Routing markers. Each of the six corner-spacing markers pairs a net that the
+ECO routed again with a net that it held as special wiring (net2357 with
+net7604, net12156 with _06083_, net6019 with _18896_, and net5510 and
+net5524 with _22402_, _22417_ and net5726). The router's own count was 0, but
+drt::check_drc on the ECO database finds each of them, so the held nets were
+not checked against the new wires during the incremental route. A check of the whole die took 28 GB and was stopped, so the ECO stage
+now checks boxes: the wire extent of the nets it routed again, grown by
+2 um, with boxes merged only where that does not grow the area. A marker that
+names a routed-again net and a second net sends both back to the router, the
+held net with its old guides, for up to three rounds. On the closure database
+this check took 13 boxes and about 5 minutes after 177 nets were routed again
+in 16 minutes; it found one end-of-line marker (net3518 beside net3520),
+which the second round routed clean.
+
+In the second closure run the ECO stage routed 46 nets again, and the
+incremental route itself ended with four end-of-line markers on M2 between
+net7617 and net7645, which it could not clear within its guides. The check
+found the same four and sent both nets back, but the router then stopped:
+
+.. code-block:: text
+
+   [WARNING DRT-0215] Pin _43127_/B not covered by guide.
+   ... (six of net7617's ten pins)
+   [ERROR DRT-0218] Guide is not connected to design for net net7617
+
+A net that a check round sends back was then given one guide box over all
+its pins, one global-route cell wider, on M1 to M6 (1812b3e). The ECO stage
+ran again from the final database, came to the same four markers, and the
+router stopped in the same way: the six pins lay inside the new box, so the
+guides were not the cause. Why the router finds those pins outside the guides
+in a second call of the same session is not known.
+
+The four markers lay between pins A and B of one cell (_44662_ at
+195.79, 68.73 um on M2): A on net7645, B on net7617. The ECO stage computes
+pin access again for every cell, and a cell's access pattern is chosen for
+all its pins together, so the new access of one pin could sit against the
+held wire of the next, which the router cannot move. The stage now also
+routes again every other signal net of at most 12 pins on a cell of a routed
+net, and a check round in which the router stops is undone (the nets get back
+the wires of the round before) with a warning, FLW 78, instead of ending the
+stage (6457d2b).
+
+SRAM clock offset. The closure run's tree stage put pairs 4 to 6 at 34.6 to
+36.2 ps, and routing added up to 5 ps. A ladder of sizes on the pair drivers
+(d8d7f62) moved no pair in run 23, which left pairs 4 to 6 at 34.7 to
+36.4 ps after the tree. The Vt of the driver changes the pair's lead more. On the placed
+design of that run, the driver of pair 0 gave the pair 30.2, 23.7 and 13.2 ps
+with BUFx8 in SLVT, LVT and RVT, and 22.2 ps with BUFx6f in LVT. The tree
+stage now gives a pair that is more than 33 ps ahead the one of BUFx8 SLVT,
+BUFx8 LVT, BUFx6f LVT, BUFx5 SLVT and BUFx8 RVT whose window middle lies
+nearest 28 ps with its earliest SRAM at least 22 ps ahead (27d5271), which
+leaves room for the 5 ps that routing adds.
+
+Output port buffers. The port buffer of an output whose net also fed logic
+drove that logic too. The placement stage now builds the output buffer so
+that it drives the port alone.
+
+Result. The second closure run is ``make signoff NUM_CORES=8 THREADS=8
+SIGNOFF_FLAGS=--record`` in a clean clone with an empty build folder,
+started at 27d5271 and continued in the same clone at 1812b3e and 6457d2b,
+each time from the ECO stage, whose script alone had changed. Every stage
+before the ECO ran with the inputs of 27d5271, which are those of 6457d2b.
+Detailed routing converged to 0 violations. The ECO stage routed 1,413 nets
+again in 20 minutes, its router reported 0 violations, and its check found 2
+markers beside those nets, which a second route cleared.
+
+The verdict was SIGNOFF FAIL with 23 checks passed:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row jonquil_ccu:electrical: remove the row
+   FAIL  slack        48 of 49 items passed
+           fail pending/*: nothing fails under the pending row jonquil_ccu:slack: remove the row
+   OPEN  routing      4 of 15 items passed
+           fail rules/Corner_Spacing/M2: 11 ... _06383_ and _20003_ at 194.895 42.255 um ...
+   FAIL  drc          3 of 5 items passed
+           fail rule/M2.S.6: 2 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+           fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm'
+   PASS  clocks       13 of 13 items passed
+   PASS  ir           3 of 3 items passed
+
+Slack and electrical failed only on their pending rows, with every item
+passed, so those rows are removed. Routing and drc are worse than in the
+closure run. The ECO stage now routes 1,413 nets beside held wiring (46
+before the sibling nets were added), and sign-off lists 42 markers where the closure run had 6,
+while the stage's own check beside the routed nets found only 2 of them; why
+the check misses the others was not found in this session.
+
+=========================  ===============================  ===============================
+Class                      Closure run (a3ddc0a)            Second closure run (6457d2b)
+=========================  ===============================  ===============================
+hold, shift, SS / TT / FF  +4.1 / +6.0 / -5.1 ps            +5.4 / +11.9 / +4.8 ps
+hold, func, SS / TT / FF   +13.6 / +7.6 / +4.1 ps           +19.1 / +11.9 / +4.9 ps
+setup, func, SS / TT / FF  +27.9 / +111.1 / +155.6 ps       +17.0 / +108.0 / +155.1 ps
+setup, shift, SS           +4,685 ps                        +4,707.5 ps
+slew over the limit        2 pins, 0.52 ns                  0
+routing check              6 markers                        42 markers
+DRC beyond stock           0                                4 markers in 2 rules
+SRAM clock offset          27.1 to 41.7 ps                  19.96 to 35.4 ps
+insertion, skew            300.7 ps, 31.7 ps                288.5 ps, 37.3 ps
+port registers             -12.1 to +13.2 ps                -14.2 to +12.9 ps
+drop VDD / VSS / VDDA      1.23 / 2.19 / 0.56%              1.24 / 2.19 / 0.56%
+cells, utilization         45,726, 51.5%                    45,749, 51.1% (1)
+SLVT share                 11.4%                            11.4%
+=========================  ===============================  ===============================
+
+(1) Cells without fill, taps and the macros, read from the ECO database;
+utilization is standard-cell plus SRAM and PLL area over the core area,
+(6,888.9 + 14,524.8) / 41,887.8 um2. The closure run's 51.5% was counted
+another way and is not comparable to the tenth.
+
+The five worst paths of each binding bar, from sign-off's reports:
+
+==============  =========  =============================================================
+Bar             Slack      Path
+==============  =========  =============================================================
+setup func SS   +17.0 ps   u_watchdog.hang_set[0] to u_regs.stop_timeout[8]
+setup func SS   +17.3 ps   u_watchdog.hang_set[0] to u_regs.stop_timeout[2]
+setup func SS   +17.3 ps   u_watchdog.hang_set[0] to u_regs.stop_timeout[3]
+setup func SS   +17.7 ps   dom_stop_ack[5] to u_sequencer.stop_ack_pin[5]
+setup func SS   +17.8 ps   u_watchdog.hang_set[0] to u_regs.stop_timeout[0]
+hold func FF    +4.9 ps    u_dump.u_image_mem.image_data[601] to image SRAM 9
+hold func FF    +5.0 ps    u_dump.u_image_mem.image_data[576] to image SRAM 9
+hold func FF    +5.2 ps    u_dump.u_image_mem.image_data[575] to image SRAM 8
+hold func FF    +5.3 ps    u_dump.u_compress.packed_data[83] to packed_data[147]
+hold func FF    +5.7 ps    u_regs.timeout[116] to u_watchdog.g_domain[14].counter[21]
+hold shift FF   +4.8 ps    dump_chain[404] to u_dump.u_unload.capture[404]
+hold shift FF   +5.0 ps    dump_chain[149] to u_dump.u_unload.capture[149]
+hold shift SS   +5.4 ps    apb_pwrite to u_apb.write_select[2]
+==============  =========  =============================================================
+
+The handshake input dom_stop_ack[5] is the only handshake path among the
+five worst at SS (+17.7 ps); the handshake pin registers, which missed shift hold in the
+closure run, now hold in both modes at every corner. The two worst hold
+paths at FF end at the image SRAM pair whose clock is 20 to 23 ps ahead.
+
+Open after this run: the routing and drc markers of the ECO wiring, and the
+SRAM clock offset of image SRAM 9 (19.96 ps), whose pair routing moved down
+by about 5 ps from the tree's 25.4 to 26.6 ps. A pair choice at the tree
+that leaves 6 ps on each side (a window of 26 to 34 ps), or a Vt trim of the
+pair drivers in the ECO stage on extracted wires, is the next step for the
+offset. For the routing markers, the ECO stage should route no more nets than
+before 6457d2b (the sibling nets took the count from 46 to 1,413 on this
+database), and its check must be made to find what sign-off finds before it
+can be trusted.

@@ -37,6 +37,13 @@ Run    Stage reached        Setup WNS (ps)  TNS (ps)    Hold (ps)    Overflow   
 20     detailed route       +37.6           0           -6.3         0           0           n/a     n/a         closure
 21     ECO stage            +26.4           0           -2.8         0           0           n/a     45,726      closure
 22     sign-off, ECO db     +27.9           0           -5.1 (7)     0           6 (8)       21,412  45,726      closure
+23     global route         +6.4            0           +6.0         0           n/a         n/a     n/a         closure (9)
+24     tree                 +10.7           0           +9.0         n/a         n/a         n/a     n/a         closure
+25     global route         +5.5            0           +8.1         0           n/a         n/a     n/a         closure
+26     ECO stage (10)       +9.5            0           -3.9         0           4           n/a     n/a         closure
+27     ECO stage (11)       +9.5            0           -3.9         0           4           n/a     n/a         closure
+28     ECO stage (12)       +8.6            0           +4.9         0           0           n/a     n/a         closure
+29     sign-off, ECO db     +17.0           0           +4.8 (13)    0           42 (14)     21,414  45,749      closure
 =====  ===================  ==============  ==========  ===========  ==========  ==========  ======  ==========  ======================================
 
 Notes: (1) after the first pass, stopped in the second. (2) func mode at FF;
@@ -49,7 +56,17 @@ and irq; stopped. Rows 14 to 18 are the trial build of 802db22's flow in the
 working folder, and from row 18 on both modes are timed together. Rows 19
 to 22 are the closure run in a clean clone. (7) shift mode at FF; func mode
 holds +4.1 ps at FF. (8) corner-spacing markers of sign-off's routing check;
-the deck found nothing beyond a stock block's.
+the deck found nothing beyond a stock block's. (9) run of d8d7f62 in a clean
+clone, stopped in detailed routing once its tree had shown that the size
+ladder moved no SRAM pair. Rows 24 on are the second closure run, from 27d5271
+in a clean clone with an empty build folder. (10) stopped with DRT-0218 in
+its first check round; setup and hold are the flow's figures of the final
+database, the 4 markers those that the incremental route left. (11) 1812b3e,
+box guides: the same four markers and the same stop. (12) 6457d2b: 1,413 nets
+routed again, 0 router violations; the first check round found 2 markers
+beside them, which a second route cleared. (13) shift mode at FF; every mode
+and corner meets setup and hold. (14) markers of sign-off's routing check;
+the deck found 4 more in two rules beyond a stock block's.
 
 Area is in um2 and counts standard cells and macros. The protocol model and
 testbench runs that changed the RTL are recorded in release_hold.
