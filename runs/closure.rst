@@ -380,9 +380,15 @@ The verdict was SIGNOFF FAIL with 23 checks passed:
 Slack and electrical failed only on their pending rows, with every item
 passed, so those rows are removed. Routing and drc are worse than in the
 closure run. The ECO stage now routes 1,413 nets beside held wiring (46
-before the sibling nets were added), and sign-off lists 42 markers where the closure run had 6,
-while the stage's own check beside the routed nets found only 2 of them; why
-the check misses the others was not found in this session.
+before the sibling nets were added), and sign-off lists 42 markers where the
+closure run had 6, while the stage's own check beside the routed nets found
+2 others, which it routed clean. Its reports (reports/6_eco_check_1_*.rpt) hold 47 markers, all on a single net
+except the 2 that name image_data[235] and image_data[239], and none of
+sign-off's. Sign-off's marker between _16919_ and net7617 at 200.635,
+32.076 um lies inside the box that the check drew around net7617, so the
+check, which runs while the held nets are special wiring, did not see that
+pair. In the trial on the closure database the same check had found one pair
+marker; why it missed these was not found in this session.
 
 =========================  ===============================  ===============================
 Class                      Closure run (a3ddc0a)            Second closure run (6457d2b)
@@ -439,5 +445,4 @@ that leaves 6 ps on each side (a window of 26 to 34 ps), or a Vt trim of the
 pair drivers in the ECO stage on extracted wires, is the next step for the
 offset. For the routing markers, the ECO stage should route no more nets than
 before 6457d2b (the sibling nets took the count from 46 to 1,413 on this
-database), and its check must be made to find what sign-off finds before it
-can be trusted.
+database), and its check should run after the held nets get their wires back.

@@ -125,8 +125,9 @@ Open, each in `signoff/pending` (runs/closure.rst, section 10):
 - Routing: 42 markers in sign-off's routing check of the ECO database, each
   between two nets. The ECO stage of 6457d2b routes 1,413 nets again (46
   before it added every small net on the cells of a routed net), its router
-  reports 0 violations, and its own check beside those nets found only 2 of
-  the markers. The closure run, with the earlier ECO stage, left 6.
+  reports 0 violations, and its own check beside those nets, run while the
+  other nets are held as special wiring, found none of them (it found and
+  cleared 2 others). The closure run, with the earlier ECO stage, left 6.
 - DRC: 4 markers in M2.S.6 and M4.S.2, rules beyond a stock block's; one
   of them lies at a corner-spacing marker of the routing check. The closure
   run had none.
