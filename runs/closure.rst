@@ -378,7 +378,14 @@ The verdict was SIGNOFF FAIL with 23 checks passed:
    PASS  ir           3 of 3 items passed
 
 Slack and electrical failed only on their pending rows, with every item
-passed, so those rows are removed. Routing and drc are worse than in the
+passed, so those rows are removed. A second ``signoff run`` of the same
+database with the pending rows of 665ee80 and its own output folder gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN jonquil_ccu (not signed off): 26 passed; open: routing, drc;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults
+ Routing and drc are worse than in the
 closure run. The ECO stage now routes 1,413 nets beside held wiring (46
 before the sibling nets were added), and sign-off lists 42 markers where the
 closure run had 6, while the stage's own check beside the routed nets found

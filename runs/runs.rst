@@ -44,6 +44,7 @@ Run    Stage reached        Setup WNS (ps)  TNS (ps)    Hold (ps)    Overflow   
 27     ECO stage (11)       +9.5            0           -3.9         0           4           n/a     n/a         closure
 28     ECO stage (12)       +8.6            0           +4.9         0           0           n/a     n/a         closure
 29     sign-off, ECO db     +17.0           0           +4.8 (13)    0           42 (14)     21,414  45,749      closure
+30     sign-off, pending    +17.0           0           +4.8         0           42 (15)     21,414  45,749      closure
 =====  ===================  ==============  ==========  ===========  ==========  ==========  ======  ==========  ======================================
 
 Notes: (1) after the first pass, stopped in the second. (2) func mode at FF;
@@ -66,7 +67,9 @@ box guides: the same four markers and the same stop. (12) 6457d2b: 1,413 nets
 routed again, 0 router violations; the first check round found 2 markers
 beside them, which a second route cleared. (13) shift mode at FF; every mode
 and corner meets setup and hold. (14) markers of sign-off's routing check;
-the deck found 4 more in two rules beyond a stock block's.
+the deck found 4 more in two rules beyond a stock block's. (15) the same
+database with the pending rows of 665ee80: SIGNOFF OPEN, 26 passed, routing
+and drc open.
 
 Area is in um2 and counts standard cells and macros. The protocol model and
 testbench runs that changed the RTL are recorded in release_hold.

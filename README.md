@@ -24,8 +24,11 @@ electrical failed only because their pending rows no longer had a miss under
 them (every item passed), so those rows are removed. Routing (42 markers in
 sign-off's routing check) and drc (4 markers in two rules beyond a stock
 block's) are open in `signoff/pending`; the closure run, with the earlier ECO
-stage, had left 6 routing markers and no drc marker. The project's clock
-report misses the SRAM clock offset by 0.04 ps on one SRAM.
+stage, had left 6 routing markers and no drc marker. A second `signoff run`
+of the same database, with the pending rows of 665ee80 (the rows of this
+commit) and its own output folder, gave SIGNOFF OPEN with 26 checks passed,
+routing and drc open. The project's clock report misses the SRAM clock
+offset by 0.04 ps on one SRAM.
 
 The RTL is frozen at commit 073884b. The planned size is 41,000 cells, and the
 frozen outline is a die of 293.76 x 149.04 um (43,782 um2) and a core of
