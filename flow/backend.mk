@@ -65,7 +65,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/finish.digest
 eco: $(FLOW_BUILD)/6_eco.gds
 
 $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/6_final.gds FLOW_FORCE
-	$(call flow_digest,$< $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/reports/5_route_drc.rpt $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/mend_hold.tcl $(FLOW_SCRIPTS)/stream_gds.py,$(FLOW_KEYS))
+	$(call flow_digest,$< $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/reports/5_route_drc.rpt $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/vt_repair.tcl $(FLOW_SCRIPTS)/mend_hold.tcl $(FLOW_SCRIPTS)/stream_gds.py,$(FLOW_KEYS))
 
 $(FLOW_BUILD)/6_eco.gds: $(FLOW_BUILD)/eco.digest
 	$(call BACKEND_OPENROAD,eco,6_eco)

@@ -8,6 +8,8 @@ load_design 6_final
 source $::env(FASTROUTE_TCL)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
+set masters_final [dict create]
+foreach inst [$block getInsts] { dict set masters_final [$inst getName] [[$inst getMaster] getName] }
 
 # ==============================================================================
 # Parasitics
@@ -33,12 +35,13 @@ source [file join $scripts_dir timing_report.tcl]
 # What is left to fix
 # ==============================================================================
 
-set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
-set hold_slack  [sta::worst_slack_scene [sta::find_scene fast] min]
+source [file join $scripts_dir vt_repair.tcl]
+set setup_slack [vt_setup_wns]
+set hold_slack  [vt_hold_wns]
 tee -variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set electrical_misses [regexp -all -line {VIOLATED} $electrical]
 utl::report [format "eco: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout misses" \
-  [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $electrical_misses]
+  $setup_slack $hold_slack $electrical_misses]
 
 # Nets that the router report names
 set drc_file $build_dir/reports/5_route_drc.rpt
@@ -49,18 +52,59 @@ close $drc_stream
 set drc_nets [lmap name $drc_nets {string range $name 4 end}]
 utl::report "eco: [llength $drc_nets] nets with router violations: $drc_nets"
 
-# Hold is repaired below 3 ps, the margin of the repair itself, since
-# sign-off's own extraction read the fast corner 2 ps worse than this
-# session in the closure run.
-if {$setup_slack >= 0 && $hold_slack >= 3e-12 && $electrical_misses == 0 && ![llength $drc_nets]} {
-  utl::report "eco: nothing to fix, the final database is kept as it is"
+# ==============================================================================
+# Threshold-voltage repair
+# ==============================================================================
+
+# Hold is repaired towards 5 ps and must reach 3 ps, the margin of the
+# repair itself, since sign-off's own extraction read the fast corner 2 ps
+# worse than this session in the closure run. The SRAM pair drivers are
+# trimmed on the extracted clock wires: this measure reads about 3.5 ps less
+# than the clock report, whose window is 20 to 40 ps.
+set vt_swaps 0
+if {$hold_slack < 5.0} {
+  vt_hold 5.0 10.0
+}
+vt_sram_offsets 21.0 34.0 3.0 10.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ne [dict get $masters_final $name]} { incr vt_swaps }
+}
+set setup_slack [vt_setup_wns]
+set hold_slack  [vt_hold_wns]
+tee -variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set electrical_misses [regexp -all -line {VIOLATED} $electrical]
+utl::report [format "eco: after %d swaps, setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout misses" \
+  $vt_swaps $setup_slack $hold_slack $electrical_misses]
+
+# The routed wires stand when the swaps were enough: the database, its GDS
+# and parasitics are written without any placement or routing step.
+if {$setup_slack >= 0 && $hold_slack >= 3.0 && $electrical_misses == 0 && ![llength $drc_nets]} {
+  if {!$vt_swaps} {
+    utl::report "eco: nothing to fix, the final database is kept as it is"
+    write_db $build_dir/6_eco.odb
+    write_def $build_dir/6_eco.def
+    write_verilog $build_dir/6_eco.v
+    file copy -force $::env(SDC_FILE) $build_dir/6_eco.sdc
+    file copy -force $build_dir/6_final.gds $build_dir/6_eco.gds
+    file copy -force $build_dir/6_final.spef $build_dir/6_eco.spef
+    exit 0
+  }
+  utl::report "eco: $vt_swaps threshold-voltage swaps, no cell moved and no wire changed"
   write_db $build_dir/6_eco.odb
   write_def $build_dir/6_eco.def
   write_verilog $build_dir/6_eco.v
   file copy -force $::env(SDC_FILE) $build_dir/6_eco.sdc
-  file copy -force $build_dir/6_final.gds $build_dir/6_eco.gds
-  file copy -force $build_dir/6_final.spef $build_dir/6_eco.spef
-  return
+  set ::env(STAGE) 6_eco
+  exec $::env(PYTHON_EXE) [file join $scripts_dir stream_gds.py] >@ stdout 2>@ stderr
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $build_dir/6_eco.spef
+  read_spef -corner slow $build_dir/6_eco.spef
+  read_spef -corner fast $build_dir/6_eco.spef
+  set report_stage eco
+  source [file join $scripts_dir timing_report.tcl]
+  exit 0
 }
 
 # ==============================================================================
