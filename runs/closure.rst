@@ -453,3 +453,133 @@ pair drivers in the ECO stage on extracted wires, is the next step for the
 offset. For the routing markers, the ECO stage should route no more nets than
 before 6457d2b (the sibling nets took the count from 46 to 1,413 on this
 database), and its check should run after the held nets get their wires back.
+
+11 Threshold-voltage ECO
+========================
+
+Cause of the routing and drc markers. Sign-off was run on the final database
+of the second closure run, before its ECO stage (`signoff run --only
+routing,drc,slack,electrical,parasitics` with the ECO files pointing at
+6_final). Routing and drc found nothing, and electrical passed. Slack missed
+at one endpoint only:
+
+.. code-block:: text
+
+   fail hold/shift/FF: -0.005759 ns (at least 0), scan_in[13] to u_regs.timeout[217]$_SDFFE_PN1P_/SI; 1 of 17722 endpoints miss
+
+So every routing and drc marker of the second closure run came from the ECO
+stage's incremental route (1,413 nets routed again around 10 new cells),
+which it ran to mend about 4 ps of hold (the flow read -3.9 ps on
+6_final.spef) and six slews that were within 10% of their limit.
+
+Fix (b3975c4). The RVT, LVT and SLVT forms of an ASAP7 cell have one
+outline and the same pin shapes; their LEF macros differ only in the
+threshold-voltage layer. A swap between them keeps every wire where it is.
+The ECO stage (flow/scripts/eco.tcl with flow/scripts/vt_repair.tcl) now
+first repairs by swaps alone:
+
+- Hold: each endpoint under 5 ps takes slower forms of the cells on its worst
+  path, from the launching register to the capturing one, most setup slack
+  first. A swap is kept only if it raises the endpoint's hold slack, leaves
+  10 ps of setup through the cell, and keeps the block's worst setup at 10 ps
+  or more (or no worse than before).
+- SRAM clock offset: each pair driver clock_sram_N moves to the next faster
+  form when its earlier SRAM is under 21 ps ahead, or slower above 34 ps, by
+  a measure of capture-clock delays on the debug clock at SS that reads about
+  3.5 ps under the clock report's.
+
+When these meet every margin (setup 0, hold 3 ps, no electrical miss, no
+router violation), the stage writes the database, GDS and parasitics with no
+placement or routing step. The buffer repair and incremental route of the
+earlier stage remain for larger misses.
+
+The flow's own slack is read from a fresh path search: after a swap,
+sta::worst_slack_scene read -4,428 ps where report_checks read +9.5 ps in
+every path group.
+
+The stage on the final database of the second closure run:
+
+.. code-block:: text
+
+   eco: setup 9.5 ps, hold -3.9 ps, 0 slew, capacitance or fanout misses
+   vt: u_dump.u_compress.first_prefix\[9\]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, hold 2.7 to 9.9 ps at u_dump.u_compress.second_distance[15]$_DFF_P_/D
+   vt: u_dump.u_unload.capture\[868\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, hold 0.9 to 8.2 ps at u_dump.u_unload.capture[359]$_DFFE_PP_/SI
+   vt: port_buffer_11969102 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, hold -3.9 to -0.4 ps at u_regs.timeout[217]$_SDFFE_PN1P_/SI
+   vt: u_regs.timeout\[217\]$_SDFFE_PN1P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, hold -0.4 to 3.5 ps at u_regs.timeout[217]$_SDFFE_PN1P_/SI
+   vt: 4 hold swaps at 5 endpoints under 5.0 ps, 1 left short
+   vt: clock_sram_7 (BUFx8_ASAP7_75t_L) 16.5 to 19.4 ps ahead
+   vt: clock_sram_7 BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL
+   vt: clock_sram_7 (BUFx8_ASAP7_75t_SL) 25.2 to 28.0 ps ahead
+   eco: after 5 swaps, setup 9.5 ps, hold 3.5 ps, 0 slew, capacitance or fanout misses
+   eco: 5 threshold-voltage swaps, no cell moved and no wire changed
+
+The scan_in[13] path has two cells, its port buffer and the capturing
+register, and both are now RVT; sign-off reads it 1.8 ps worse than the flow
+(-5.8 against -3.9 ps before the swaps), which leaves it at +1.7 ps.
+
+Run. `make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` at 4730345
+in the clone of the second closure run, whose stages up to the final database
+had run with the inputs of 6457d2b; those are unchanged up to 4730345, so
+only the ECO stage, the views, sign-off and the own checks ran again. The
+ECO stage took 9 minutes, sign-off 31. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS jonquil_ccu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Lock was not applicable only because the clone has no lock folder beside it;
+`signoff lock` in the working checkout passes. Every own check passed (four-state
+reset, SLVT share 11.36%, scan shift of 16 chains, clock report, floorplan
+and scan check, VDDA drop).
+
+=========================  ===============================  ===============================
+Class                      Second closure run (6457d2b)     Threshold-voltage ECO (4730345)
+=========================  ===============================  ===============================
+hold, shift, SS / TT / FF  +5.4 / +11.9 / +4.8 ps           +4.2 / +7.5 / +1.7 ps
+hold, func, SS / TT / FF   +19.1 / +11.9 / +4.9 ps          +16.6 / +9.3 / +5.4 ps
+setup, func, SS / TT / FF  +17.0 / +108.0 / +155.1 ps       +13.8 / +112.6 / +157.2 ps
+setup, shift, SS / TT / FF +4,707.5 / +4,780.4 / +4,777.5   +4,706.6 / +4,781.5 / +4,778.5 ps
+routing check              42 markers                       0
+DRC beyond stock           4 markers in 2 rules             0
+SRAM clock offset          19.96 to 35.4 ps                 25.4 to 35.4 ps
+insertion, skew            288.5 ps mean, 37.3 ps           286.4 ps mean (306.6 latest), 38.0 ps
+port registers             -14.2 to +12.9 ps                -13.2 to +13.7 ps
+drop VDD / VSS / VDDA      1.24 / 2.19 / 0.56%              1.23 / 2.19 / 0.56%
+cells, utilization         45,749, 51.1%                    45,739, 51.5% (1)
+SLVT share                 11.4%                            11.36%
+=========================  ===============================  ===============================
+
+(1) Placed cells without fill and taps, and sign-off's utilization figure
+(standard cells, SRAMs and PLL over the core). The 51.1% of the second
+closure run was counted without the PLL.
+
+The five worst setup paths at SS in func mode, and the worst hold path of
+each mode at each corner, from sign-off's reports:
+
+==============  =========  =============================================================
+Bar             Slack      Path
+==============  =========  =============================================================
+setup func SS   +13.8 ps   u_watchdog.hang_set[0] to u_regs.stop_timeout[8]
+setup func SS   +14.1 ps   u_watchdog.hang_set[0] to u_regs.stop_timeout[2]
+setup func SS   +14.2 ps   u_watchdog.hang_set[0] to u_regs.stop_timeout[3]
+setup func SS   +14.6 ps   u_watchdog.hang_set[0] to u_regs.stop_timeout[0]
+setup func SS   +14.6 ps   u_watchdog.hang_set[0] to u_regs.stop_timeout[13]
+hold func SS    +16.6 ps   u_dump.u_unload.capture[666] to capture[154] (SI)
+hold func TT    +9.3 ps    u_dump.u_unload.capture[666] to capture[154] (SI)
+hold func FF    +5.4 ps    u_dump.u_compress.packed_data[83] to packed_data[147] (SI)
+hold shift SS   +4.2 ps    apb_pwrite to u_apb.write_select[2]
+hold shift TT   +7.5 ps    scan_in[13] to u_regs.timeout[217] (SI)
+hold shift FF   +1.7 ps    scan_in[13] to u_regs.timeout[217] (SI)
+==============  =========  =============================================================
+
+The five worst setup paths start at one watchdog register, hang_set[0], and
+end at the stop timeout registers; they read +13.8 ps on the final database
+too, so the swaps did not touch them, and the second closure run's +17.0 ps
+came with its ECO wiring. The worst hold paths are the scan-in port path
+above and scan or functional paths into SI and D pins of the dump unit.
+
+Closed by this run: routing, drc, the SRAM clock offset, and the ECO stage
+as part of `make signoff`. Still open: one surviving mutant (mask_fill bit
+0, see the README), and the two runs that made these figures share the
+stages before the ECO with the second closure run; a run of 4730345 from an
+empty build folder is recorded in runs/runs.rst when it ends.

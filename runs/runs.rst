@@ -45,6 +45,10 @@ Run    Stage reached        Setup WNS (ps)  TNS (ps)    Hold (ps)    Overflow   
 28     ECO stage (12)       +8.6            0           +4.9         0           0           n/a     n/a         closure
 29     sign-off, ECO db     +17.0           0           +4.8 (13)    0           42 (14)     21,414  45,749      closure
 30     sign-off, pending    +17.0           0           +4.8         0           42 (15)     21,414  45,749      closure
+31     sign-off, final db   +13.8           0           -5.8 (16)    0           0           21,412  45,739      closure
+32     ECO stage (17)       +9.5            0           +3.5         0           0           n/a     45,739      closure
+33     ECO stage (18)       +9.5            0           +3.5         0           0           n/a     45,739      closure
+34     sign-off, ECO db     +13.8           0           +1.7 (19)    0           0           21,412  45,739      closure
 =====  ===================  ==============  ==========  ===========  ==========  ==========  ======  ==========  ======================================
 
 Notes: (1) after the first pass, stopped in the second. (2) func mode at FF;
@@ -69,7 +73,14 @@ beside them, which a second route cleared. (13) shift mode at FF; every mode
 and corner meets setup and hold. (14) markers of sign-off's routing check;
 the deck found 4 more in two rules beyond a stock block's. (15) the same
 database with the pending rows of 665ee80: SIGNOFF OPEN, 26 passed, routing
-and drc open.
+and drc open. (16) `signoff run --only routing,drc,slack,electrical,parasitics`
+on the final database of the second closure run, before its ECO stage:
+routing, drc and electrical pass, and hold misses at one endpoint, shift mode
+at FF (scan_in[13]). (17) b3975c4 in a scratch folder on that final database:
+five threshold-voltage swaps and no routing step; the flow's figures. (18)
+4730345 in the clone of the second closure run, as part of `make signoff`.
+(19) shift mode at FF; SIGNOFF PASS, 27 checks passed, and every own check
+passed.
 
 Area is in um2 and counts standard cells and macros. The protocol model and
 testbench runs that changed the RTL are recorded in release_hold.
