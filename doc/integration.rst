@@ -19,7 +19,8 @@ debug chain outputs and the supplies. The block returns its debug clock on
 pins from it. Ports and registers are specified in the Jonquil-CCU interfaces
 document.
 
-The main figures of the block are listed below. They come from the closure run (sign-off of the ECO database built from commit a3ddc0a).
+The main figures of the block are listed below. They come from the signed-off
+run (sign-off of the ECO database built by ``make signoff`` at commit 4730345).
 
 ============================  ==================================================
 Item                          Value
@@ -29,11 +30,12 @@ Signal pins                   1,231, on the north, south and west sides
 Supply nets                   ``VDD``, ``VSS``, ``VDDA``, pins on the M8 and M9 straps
 Debug clock                   1.1 GHz (909 ps) from ``u_pll``
 Corners of the views          SS 0.63 V 100 C, TT, FF
-Placed cells                  45,726, with 20 SRAMs and the PLL
+Placed cells                  45,739, with 20 SRAMs and the PLL
 Power at SS on the workload   165.3 mW
 ============================  ==================================================
 
-The block is not signed off. The misses of that run are listed in section 10.
+Sign-off passed on that database. The limits of the hand-off are listed in
+section 10.
 
 2 Hand-off views
 ================
@@ -81,19 +83,22 @@ the handed-off netlist and SPEF in a fresh session, and it fails on a command
 other than a constraint and on any message of the reader. The same target
 compares the abstract with the placed pins of the database (section 3).
 
-On the ECO database of the closure run the six files read clean and gave
-sign-off's worst slacks, as listed below.
+On the signed-off ECO database the six files read clean and gave the worst
+slacks listed below, beside sign-off's.
 
 =====  ======  =================  =================  ==================
 Mode   Corner  Worst setup (ps)   Worst hold (ps)    Sign-off (ps)
 =====  ======  =================  =================  ==================
-func   SS      27.9               13.6               27.9, 13.6
-func   TT      111.1              7.6                111.1, 7.6
-func   FF      155.6              4.1                155.6, 4.1
-shift  SS      4,685.3            4.1                4,685.3, 4.1
-shift  TT      4,796.5            6.0                4,796.5, 6.0
-shift  FF      4,792.6            -5.1               4,792.6, -5.1
+func   SS      13.8               16.6               13.8, 16.6
+func   TT      109.9              9.3                112.6, 9.3
+func   FF      157.2              5.4                157.2, 5.4
+shift  SS      4,706.6            4.2                4,706.6, 4.2
+shift  TT      4,781.5            7.5                4,781.5, 7.5
+shift  FF      4,778.5            1.7                4,778.5, 1.7
 =====  ======  =================  =================  ==================
+
+Functional setup at TT reads 2.7 ps less from the handed-off files than in
+sign-off; the other figures agree to the tenth.
 
 The SRAM and PLL cells in the GDS are empty. The chip fills them from the
 layouts of their owners when it merges the block. The PLL views are written by
@@ -277,49 +282,49 @@ sign-off figure is the worst of the endpoints whose worst path starts at that
 input, so some inputs are not listed by sign-off. Both figures cover the
 listed ports only, and the last column counts them.
 
-The table below is the output for the closure run (sign-off of the ECO
-database built from commit a3ddc0a). Slacks are in ps, and the difference is
+The table below is the output for the signed-off run (sign-off of the ECO
+database built at commit 4730345). Slacks are in ps, and the difference is
 the model's slack less sign-off's.
 
 ====================  ======  =====  ========  ========  ==========  ========
 Ports                 Corner  Check  Model     Sign-off  Difference  Listed
 ====================  ======  =====  ========  ========  ==========  ========
-APB inputs            SS      setup  2,355.8   2,300.6   +55.2       4/52
-APB inputs            SS      hold   99.3      76.1      +23.2       13/52
-APB outputs           SS      setup  2,601.9   2,571.4   +30.5       34/34
-APB outputs           SS      hold   229.7     198.1     +31.6       34/34
-``irq``               SS      setup  2,626.9   2,606.9   +20.0       1/1
-``irq``               SS      hold   305.3     253.5     +51.8       1/1
-handshake inputs      SS      setup  none      35.6                  32/32
-handshake inputs      SS      hold   none      47.8                  32/32
-handshake outputs     SS      setup  none      27.9                  32/32
-handshake outputs     SS      hold   none      145.7                 32/32
-``dom_progress``      SS      setup  none      153.5                 16/16
-``dom_progress``      SS      hold   none      101.9                 16/16
-``dump_chain``        SS      hold   none      57.7                  202/1,024
-``dump_strobe``       SS      setup  none      127.8                 1/1
-``dump_strobe``       SS      hold   none      244.1                 1/1
-APB inputs            FF      setup  2,621.6   2,617.1   +4.5        4/52
-APB inputs            FF      hold   80.0      32.8      +47.2       13/52
-APB outputs           FF      setup  2,832.8   2,776.8   +56.0       34/34
-APB outputs           FF      hold   85.4      95.8      -10.4       34/34
-``irq``               FF      setup  2,843.8   2,801.4   +42.4       1/1
-``irq``               FF      hold   123.3     124.9     -1.6        1/1
-handshake inputs      FF      setup  none      170.5                 32/32
-handshake inputs      FF      hold   none      7.2                   32/32
-handshake outputs     FF      setup  none      155.6                 32/32
-handshake outputs     FF      hold   none      73.1                  32/32
-``dom_progress``      FF      setup  none      322.3                 16/16
-``dom_progress``      FF      hold   none      33.0                  16/16
-``dump_chain``        FF      hold   none      20.7                  247/1,024
-``dump_strobe``       FF      setup  none      269.7                 1/1
-``dump_strobe``       FF      hold   none      132.4                 1/1
+APB inputs            SS      setup  2,355.7   2,300.2   +55.5       4/52
+APB inputs            SS      hold   84.5      60.1      +24.4       14/52
+APB outputs           SS      setup  2,616.5   2,593.4   +23.1       34/34
+APB outputs           SS      hold   224.3     192.3     +32.0       34/34
+``irq``               SS      setup  2,629.9   2,607.4   +22.5       1/1
+``irq``               SS      hold   304.8     253.6     +51.2       1/1
+handshake inputs      SS      setup  none      15.8                  32/32
+handshake inputs      SS      hold   none      76.5                  32/32
+handshake outputs     SS      setup  none      25.4                  32/32
+handshake outputs     SS      hold   none      143.8                 32/32
+``dom_progress``      SS      setup  none      153.9                 16/16
+``dom_progress``      SS      hold   none      105.2                 16/16
+``dump_chain``        SS      hold   none      53.9                  218/1,024
+``dump_strobe``       SS      setup  none      126.8                 1/1
+``dump_strobe``       SS      hold   none      245.0                 1/1
+APB inputs            FF      setup  2,620.1   2,615.3   +4.8        4/52
+APB inputs            FF      hold   70.9      22.5      +48.4       12/52
+APB outputs           FF      setup  2,841.6   2,796.3   +45.3       34/34
+APB outputs           FF      hold   83.6      93.7      -10.1       34/34
+``irq``               FF      setup  2,846.7   2,801.7   +45.0       1/1
+``irq``               FF      hold   123.1     124.8     -1.7        1/1
+handshake inputs      FF      setup  none      157.2                 32/32
+handshake inputs      FF      hold   none      21.2                  32/32
+handshake outputs     FF      setup  none      157.4                 32/32
+handshake outputs     FF      hold   none      72.0                  32/32
+``dom_progress``      FF      setup  none      321.3                 16/16
+``dom_progress``      FF      hold   none      35.6                  16/16
+``dump_chain``        FF      hold   none      17.2                  228/1,024
+``dump_strobe``       FF      setup  none      270.2                 1/1
+``dump_strobe``       FF      hold   none      132.6                 1/1
 ====================  ======  =====  ========  ========  ==========  ========
 
 Sign-off lists no ``dump_chain`` input for setup, because the worst setup path
 of every capture flop starts at the capture enable. On the APB side the model
 is up to 56 ps more optimistic than sign-off in setup. In hold it is up to
-52 ps more optimistic at SS and 47 ps on the inputs at FF, and up to 10 ps
+51 ps more optimistic at SS and 48 ps on the inputs at FF, and up to 10 ps
 more pessimistic on the outputs at FF. The first full sign-off run showed the
 same trend, with a real hold miss of -1.9 ps on ``apb_pwdata[16]`` at FF that
 the model hid. A chip that times the APB port with the model must allow that
@@ -420,7 +425,7 @@ inside the block and must be fed from its own bump over the PLL.
 The block's static drop is counted from its supply pins at SS, with 4 mW in
 each SRAM and 3 mA in the PLL. The drop in the chip's grid, the bumps and the
 package comes on top of it. The block's own share of the specification's
-limits in the closure run is listed below. Sign-off fed each net at the M9
+limits in the signed-off run is listed below. Sign-off fed each net at the M9
 straps under its bump sites.
 
 ========  ==========  ===================  ====================
@@ -451,9 +456,9 @@ M1 to M6 over its area. Its ``VDDA`` and ``VSS`` pins are on M7.
 10 Limits of the hand-off
 =========================
 
-The figures and tables of this version come from the views of the ECO
-database of the closure run (commit a3ddc0a). The block is not signed off,
-and the limits of the hand-off are listed below.
+The figures and tables of this version come from the views of the signed-off
+ECO database (``make signoff`` at commit 4730345, SIGNOFF PASS). The limits
+of the hand-off are listed below.
 
 - The SRAMs have a typical timing view only. The mode constraints derate
   their delays by 10% at SS and FF, and every figure that rests on SRAM
@@ -463,12 +468,6 @@ and the limits of the hand-off are listed below.
   not use.
 - The PLL views are written from the data sheet and are not checked against a
   layout of the PLL.
-- Hold in the ``shift`` mode misses by up to 5.1 ps at FF on seven endpoints,
-  the pin registers of the domain acknowledges, whose clock arrives about
-  50 ps after the register that carries the mean scan_clk arrival.
-- Slew reaches 0.52 ns on the set pins of two lock filter registers, whose
-  tie cells were left where global placement had first put the registers.
-- Sign-off's routing check finds six corner-spacing markers on M2 and M4,
-  most likely from the ECO stage's incremental route.
-- The clocks of image SRAMs 4 and 6 are 40.2 and 41.7 ps ahead of their write
-  registers, against 20 to 40 ps.
+- Hold in the ``shift`` mode has 1.7 ps at FF on the scan-in port path from
+  ``scan_in[13]``, which the chip's scan-in timing must respect; the port
+  budgets of section 5 assume the constraints of that mode.
