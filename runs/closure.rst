@@ -513,6 +513,20 @@ The stage on the final database of the second closure run:
    eco: after 5 swaps, setup 9.5 ps, hold 3.5 ps, 0 slew, capacitance or fanout misses
    eco: 5 threshold-voltage swaps, no cell moved and no wire changed
 
+Why the tree stage's pair choice missed after routing. The tree stage
+(flow/scripts/cts.tcl, pair_window) takes each latency as the mean of the
+pin properties arrival_max_rise and arrival_min_rise, in a session with the
+flow's constraint file, where scan_clk reaches the same tree, and with both
+corners loaded. Those properties are taken over every clock and corner: on
+the final database the clock pin of image SRAM 9 read 4,132.4 ps (a scan_clk
+arrival) and 166.7 ps (the debug clock at FF). The offset that the tree stage
+balanced is therefore a mix of a scan_clk offset at SS and a debug clock
+offset at FF, not the clock report's debug clock offset at SS, which fits
+the 5 to 6 ps by which routing seemed to move the pairs. The ECO stage's
+measure above uses the debug clock at SS alone. The tree stage was left as
+it is, because changing it changes every stage from the tree on and needs a
+run from the tree of its own.
+
 The scan_in[13] path has two cells, its port buffer and the capturing
 register, and both are now RVT; sign-off reads it 1.8 ps worse than the flow
 (-5.8 against -3.9 ps before the swaps), which leaves it at +1.7 ps.

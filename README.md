@@ -125,6 +125,11 @@ Still open or thin:
 - Hold in shift mode at FF is +1.7 ps, on the scan-in port path scan_in[13]
   to u_regs.timeout[217]. Both of its cells are already RVT, so the swaps
   cannot give it more; sign-off reads it 1.8 ps worse than the flow does.
+- The tree stage chooses each SRAM pair driver on a measure that mixes the
+  scan and debug clocks and both corners (runs/closure.rst, section 11), so
+  one pair came out 16.5 to 19.4 ps ahead by the ECO stage's measure and the
+  ECO stage moved its driver from LVT to SLVT. The tree stage itself was not
+  changed, since that needs a run from the tree on.
 - The buffer path of the ECO stage, used only when swaps fall short, routes
   nets again around new cells; on the second closure run it left 42 routing
   and 4 DRC markers, and its check round once stopped the router with
