@@ -592,8 +592,19 @@ too, so the swaps did not touch them, and the second closure run's +17.0 ps
 came with its ECO wiring. The worst hold paths are the scan-in port path
 above and scan or functional paths into SI and D pins of the dump unit.
 
-Closed by this run: routing, drc, the SRAM clock offset, and the ECO stage
+The same `make signoff` at 4730345 was then run in a clean clone with an
+empty build folder, from synthesis on (runs/runs.rst, row 35). The clock tree
+database was the same file as the second closure run's, the detailed router
+counted the same violations in each pass, the ECO stage made the same five
+swaps and wrote the same netlist, and sign-off gave the same verdict,
+
+.. code-block:: text
+
+   SIGNOFF PASS jonquil_ccu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with the same slack, drop and clock figures and the same record; every own
+check passed. The run took 3 h 10 min on 8 threads.
+
+Closed by these runs: routing, drc, the SRAM clock offset, and the ECO stage
 as part of `make signoff`. Still open: one surviving mutant (mask_fill bit
-0, see the README), and the two runs that made these figures share the
-stages before the ECO with the second closure run; a run of 4730345 from an
-empty build folder is recorded in runs/runs.rst when it ends.
+0, see the README).

@@ -49,6 +49,7 @@ Run    Stage reached        Setup WNS (ps)  TNS (ps)    Hold (ps)    Overflow   
 32     ECO stage (17)       +9.5            0           +3.5         0           0           n/a     45,739      closure
 33     ECO stage (18)       +9.5            0           +3.5         0           0           n/a     45,739      closure
 34     sign-off, ECO db     +13.8           0           +1.7 (19)    0           0           21,412  45,739      closure
+35     sign-off, ECO db     +13.8           0           +1.7 (20)    0           0           21,412  45,739      closure
 =====  ===================  ==============  ==========  ===========  ==========  ==========  ======  ==========  ======================================
 
 Notes: (1) after the first pass, stopped in the second. (2) func mode at FF;
@@ -80,6 +81,11 @@ at FF (scan_in[13]). (17) b3975c4 in a scratch folder on that final database:
 five threshold-voltage swaps and no routing step; the flow's figures. (18)
 4730345 in the clone of the second closure run, as part of `make signoff`.
 (19) shift mode at FF; SIGNOFF PASS, 27 checks passed, and every own check
+passed. (20) `make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` at
+4730345 in a clean clone with an empty build folder, every stage from
+synthesis: the tree database was the same file as the second closure run's,
+the ECO stage made the same five swaps and the same netlist, and sign-off gave
+SIGNOFF PASS with 27 checks passed and the same record; every own check
 passed.
 
 Area is in um2 and counts standard cells and macros. The protocol model and

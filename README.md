@@ -13,16 +13,14 @@ inside the block (a black box whose views are in `views/`).
 ![Routed block of the threshold-voltage ECO run: SRAM pairs in two rows, PLL in the northeast corner](runs/jonquil_ccu_layout.png)
 
 The block is **signed off**: `make signoff NUM_CORES=8 THREADS=8
-SIGNOFF_FLAGS=--record` at 4730345 gave `SIGNOFF PASS jonquil_ccu: 27
-passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
-record`, and every own check passed (runs/closure.rst, section 11). The run
-was made in the clone of the second closure run, whose stages up to the
-final database had run with the inputs of 6457d2b. Those inputs are
-unchanged at 4730345, so make ran only the ECO stage, the views, sign-off and
-the own checks. Lock was not applicable there because the clone has no lock
-folder beside it; `signoff lock` in the working checkout passes. A run of
-4730345 from an empty build folder had not ended when these figures were
-written; runs/runs.rst gives its row when it has.
+SIGNOFF_FLAGS=--record` at 4730345, in a clean clone with an empty build
+folder, gave `SIGNOFF PASS jonquil_ccu: 27 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults, record`, and every own check passed
+(runs/closure.rst, section 11; runs/runs.rst, row 35). A run of the same
+commit that reused the second closure run's stages up to the final database
+gave the same verdict and the same figures. Lock was not applicable in the
+clones because they have no lock folder beside them; `signoff lock` in the
+working checkout passes.
 
 The RTL is frozen at commit 073884b. The planned size is 41,000 cells, and the
 frozen outline is a die of 293.76 x 149.04 um (43,782 um2) and a core of
@@ -119,9 +117,6 @@ no row.
 
 Still open or thin:
 
-- The signed-off database comes from a run that reused the second closure
-  run's stages up to the final database (same inputs); the run of 4730345
-  from an empty build folder is listed in runs/runs.rst once it has ended.
 - Hold in shift mode at FF is +1.7 ps, on the scan-in port path scan_in[13]
   to u_regs.timeout[217]. Both of its cells are already RVT, so the swaps
   cannot give it more; sign-off reads it 1.8 ps worse than the flow does.
