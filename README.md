@@ -87,7 +87,7 @@ Other targets:
 | `make eco` | repair on the routed database: threshold-voltage swaps first, which move no cell and no wire, and buffers with an incremental route only where swaps fall short; its output is what sign-off reads |
 | `make views` | hand-off views of the ECO database: GDS, LEF, Liberty at SS, TT and FF (one session each), netlists with and without physical cells, SPEF, standalone SDC of each mode at each corner, PLL views, and their checks |
 | `make views_compare` | the models' port slacks against a sign-off run's, as a text table |
-| `make signoff` | everything from a clean checkout, then the full sign-off run and the project's own checks (about 4 hours on 8 threads in the second closure run); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | everything from a clean checkout, then the full sign-off run and the project's own checks (about 3 hours 10 minutes on 8 threads in the run of 4730345 from an empty build folder); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the own checks alone: reset four-state, SLVT share, scan shift, clock report, floorplan and scan check, VDDA drop |
 | `make model` | the Murphi models of the drain and stop protocol (outside CI) |
 
