@@ -27,7 +27,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
 # Routing
 # ==============================================================================
 
-route: $(FLOW_BUILD)/5_route.odb
+route: $(FLOW_BUILD)/5_route_cut.odb
 
 # Global routing and its repair form one stage and detailed routing another,
 # so that a change to the detailed router's settings starts from 5_1_grt.
@@ -43,13 +43,21 @@ $(FLOW_BUILD)/route_detail.digest: $(FLOW_BUILD)/5_1_grt.odb FLOW_FORCE
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route_detail.digest
 	$(call BACKEND_OPENROAD,route_detail,5_route)
 
+# Nets whose V1 cuts the router put nearer to a pin's own cut than the kit's
+# rule allows are routed again, with the rest of the wiring held.
+$(FLOW_BUILD)/route_cut.digest: $(FLOW_BUILD)/5_route.odb FLOW_FORCE
+	$(call flow_digest,$< $(FLOW_COMMON) $(FLOW_SCRIPTS)/route_cut.tcl,$(FLOW_KEYS))
+
+$(FLOW_BUILD)/5_route_cut.odb: $(FLOW_BUILD)/route_cut.digest
+	$(call BACKEND_OPENROAD,route_cut,5_route_cut)
+
 # ==============================================================================
 # Fill, final database and GDS
 # ==============================================================================
 
 finish: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/finish.digest: $(FLOW_BUILD)/5_route.odb FLOW_FORCE
+$(FLOW_BUILD)/finish.digest: $(FLOW_BUILD)/5_route_cut.odb FLOW_FORCE
 	$(call flow_digest,$< $(FLOW_COMMON) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream_gds.py $(FLOW_SCRIPTS)/final_image.py,$(FLOW_KEYS))
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/finish.digest

@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
-load_design 5_route
+load_design 5_route_cut
 
 # ==============================================================================
 # Fill

@@ -1,0 +1,410 @@
+# ------------------------------------------------------------------------------
+# route_cut.tcl   Reroute nets whose V1 cuts crowd a pin's own cut
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+load_design 5_route
+source $::env(FASTROUTE_TCL)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set tech  [[$block getDb] getTech]
+set cut_layer [$tech findLayer V1]
+
+# The kit's rule for two V1 cuts whose M2 ends just past them asks for
+# 23 nm between them, and the technology LEF that the router reads gives
+# V1 18 nm. Cells with an M2 pin (XNOR2, XOR2, the scan and reset flops and
+# the clock gates among them) carry their own V1 cuts, so the router can put
+# an access via 18 nm from such a cut. Sign-off's DRC found one pair in the
+# south datapath band (V1.S.2), so every pair nearer than the rule is found
+# here and its net is routed again with the pin's cut kept clear.
+set cut_rule 23
+set bin      1000
+
+# ==============================================================================
+# Pin cuts of the cells
+# ==============================================================================
+
+# V1 boxes of each master's pins, in the master's own coordinates
+set master_cuts [dict create]
+foreach lib [[$block getDb] getLibs] {
+  foreach master [$lib getMasters] {
+    set boxes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq $cut_layer} {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    if {[llength $boxes]} { dict set master_cuts [$master getName] $boxes }
+  }
+}
+
+# Placed cuts, hashed into 1 um bins, each as {x1 y1 x2 y2 instance}. Rows
+# hold cells in R0, MX, MY and R180 only.
+set orient_sign [dict create R0 {1 1} MX {1 -1} MY {-1 1} R180 {-1 -1}]
+set pin_cuts [dict create]
+set pin_cut_count 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![dict exists $master_cuts $name]} continue
+  set transform [$inst getTransform]
+  lassign [$transform getOffset] offset_x offset_y
+  lassign [dict get $orient_sign [$transform getOrient]] sign_x sign_y
+  foreach box [dict get $master_cuts $name] {
+    lassign $box x1 y1 x2 y2
+    set ax [expr {$offset_x + $sign_x * $x1}]
+    set bx [expr {$offset_x + $sign_x * $x2}]
+    set ay [expr {$offset_y + $sign_y * $y1}]
+    set by [expr {$offset_y + $sign_y * $y2}]
+    set cut [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}] [$inst getName]]
+    dict lappend pin_cuts [expr {[lindex $cut 0] / $bin}],[expr {[lindex $cut 1] / $bin}] $cut
+    incr pin_cut_count
+  }
+}
+utl::report "route_cut: $pin_cut_count pin cuts in [dict size $master_cuts] masters"
+
+# ==============================================================================
+# Routed cuts beside a pin cut
+# ==============================================================================
+
+set path_itr   [odb::new_dbWirePathItr]
+set wire_path  [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+
+# V1 cut boxes of each via master that has one
+set via_cuts [dict create]
+foreach via [$tech getVias] {
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $cut_layer} {
+      dict lappend via_cuts [$via getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+proc gap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  set dx [expr {max(0, max($bx1 - $ax2, $ax1 - $bx2))}]
+  set dy [expr {max(0, max($by1 - $ay2, $ay1 - $by2))}]
+  return [expr {sqrt($dx * $dx + $dy * $dy)}]
+}
+
+# Returns {net pin_cut} pairs: a routed V1 cut of a signal net nearer than the
+# rule to a pin cut that it does not overlap.
+proc crowded_cuts {} {
+  global block path_itr wire_path path_shape via_cuts pin_cuts bin cut_rule
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $path_itr begin [$net getWire]
+    while {[$path_itr getNextPath $wire_path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} continue
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || ![dict exists $via_cuts [$via getName]]} continue
+        lassign [$shape getViaXY] x y
+        foreach box [dict get $via_cuts [$via getName]] {
+          lassign $box x1 y1 x2 y2
+          set cut [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+          for {set bx [expr {[lindex $cut 0] / $bin - 1}]} {$bx <= [lindex $cut 0] / $bin + 1} {incr bx} {
+            for {set by [expr {[lindex $cut 1] / $bin - 1}]} {$by <= [lindex $cut 1] / $bin + 1} {incr by} {
+              if {![dict exists $pin_cuts $bx,$by]} continue
+              foreach pin_cut [dict get $pin_cuts $bx,$by] {
+                set distance [gap $cut $pin_cut]
+                if {$distance > 0 && $distance < $cut_rule} {
+                  lappend found [list [$net getName] $pin_cut $cut]
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set crowded [crowded_cuts]
+utl::report "route_cut: [llength $crowded] routed V1 cuts nearer than $cut_rule nm to a pin cut"
+foreach item $crowded {
+  lassign $item name pin_cut cut
+  utl::report [format "route_cut: %s at (%.3f %.3f), pin cut of %s" $name \
+    [expr {[lindex $cut 0] / 1000.0}] [expr {[lindex $cut 1] / 1000.0}] [lindex $pin_cut 4]]
+}
+
+if {![llength $crowded]} {
+  write_db $build_dir/5_route_cut.odb
+  file copy -force $::env(SDC_FILE) $build_dir/5_route_cut.sdc
+  exit 0
+}
+
+# ==============================================================================
+# Router check boxes
+# ==============================================================================
+
+# The router's own check runs on boxes 2 um wider than the nets routed
+# again, before and after. Boxes are merged while the merged box is no larger
+# than the two apart. On a database read back from disk the check finds
+# markers that sign-off does not: on the signed-off routing of 1.0 it found
+# 59 between nets and 485 on one net in these boxes, where sign-off's routing
+# and DRC checks passed. The stage therefore fails on a marker between nets
+# that names a net routed again and was not there before, and on more
+# markers on one net than before.
+proc check_boxes {boxes tag} {
+  global block build_dir
+  set single 0
+  set between {}
+  set index 0
+  foreach box $boxes {
+    set name route_cut_${tag}_$index
+    set file $build_dir/reports/5_$name.rpt
+    file delete -force $file
+    drt::check_drc -box $box -output_file $file -marker_name $name
+    set category [$block findMarkerCategory $name]
+    if {$category eq "NULL"} { utl::error FLW 82 "route_cut: the router check wrote no markers for $box" }
+    set count [$category getMarkerCount]
+    if {$count} {
+      set stream [open $file]
+      set text [read $stream]
+      close $stream
+      set read 0
+      foreach {all type sources layer} [regexp -all -inline {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text] {
+        incr read
+        set nets [lsort -unique [regexp -all -inline {net:\S+} $sources]]
+        if {[llength $nets] > 1} {
+          lappend between [list $type $layer $nets]
+        } else {
+          incr single
+        }
+      }
+      if {$read != $count} { utl::error FLW 84 "route_cut: $file, $read of $count markers read" }
+    }
+    odb::dbMarkerCategory_destroy $category
+    incr index
+  }
+  return [list $single $between]
+}
+
+set reroute [dict create]
+foreach item $crowded {
+  set name [lindex $item 0]
+  dict set reroute $name [$block findNet $name]
+}
+
+set boxes {}
+dict for {name net} $reroute {
+  set box [$net getTermBBox]
+  lappend boxes [list [expr {[$box xMin] - 2000}] [expr {[$box yMin] - 2000}] \
+    [expr {[$box xMax] + 2000}] [expr {[$box yMax] + 2000}]]
+}
+set merged 1
+while {$merged} {
+  set merged 0
+  set out {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set joined 0
+    for {set i 0} {$i < [llength $out]} {incr i} {
+      lassign [lindex $out $i] u1 v1 u2 v2
+      set union [expr {(double(max($x2, $u2)) - min($x1, $u1)) * (double(max($y2, $v2)) - min($y1, $v1))}]
+      set apart [expr {(double($x2) - $x1) * ($y2 - $y1) + (double($u2) - $u1) * ($v2 - $v1)}]
+      if {$union <= $apart} {
+        lset out $i [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
+        set joined 1
+        set merged 1
+        break
+      }
+    }
+    if {!$joined} { lappend out $box }
+  }
+  set boxes $out
+}
+
+lassign [check_boxes $boxes before] single_before between_before
+utl::report "route_cut: router check before, [llength $between_before] markers between nets, $single_before on one net"
+
+# ==============================================================================
+# Keep-out on V1 beside the pin cuts
+# ==============================================================================
+
+# Every pin cut within 1 um of a net that is routed again gets a V1
+# obstruction 5 nm wider than the cut, so the router keeps its own cuts
+# 18 nm from the obstruction and 23 nm from the pin cut. The obstructions
+# are removed before the database is written.
+set margin [expr {$cut_rule - 18}]
+set keep_out {}
+set covered [dict create]
+dict for {name net} $reroute {
+  set box [$net getTermBBox]
+  set x1 [expr {[$box xMin] - 1000}]; set y1 [expr {[$box yMin] - 1000}]
+  set x2 [expr {[$box xMax] + 1000}]; set y2 [expr {[$box yMax] + 1000}]
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+      if {![dict exists $pin_cuts $bx,$by] || [dict exists $covered $bx,$by]} continue
+      dict set covered $bx,$by 1
+      foreach pin_cut [dict get $pin_cuts $bx,$by] {
+        lassign $pin_cut cx1 cy1 cx2 cy2
+        lappend keep_out [odb::dbObstruction_create $block $cut_layer \
+          [expr {$cx1 - $margin}] [expr {$cy1 - $margin}] [expr {$cx2 + $margin}] [expr {$cy2 + $margin}]]
+      }
+    }
+  }
+}
+utl::report "route_cut: [dict size $reroute] nets routed again, [llength $keep_out] V1 obstructions"
+
+# ==============================================================================
+# Held nets
+# ==============================================================================
+
+# Every other net is held as special wiring while the router runs, so that
+# the router routes only the nets above and leaves the rest as they are. A
+# held net's own wire is detached meanwhile, since the router clears the
+# wires of every net when it writes back.
+proc wire_shapes {net} {
+  global path_itr wire_path path_shape
+  set shapes {}
+  $path_itr begin [$net getWire]
+  while {[$path_itr getNextPath $wire_path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        lappend shapes [list via [$shape getTechVia] {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+set held [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $reroute [$net getName]]} continue
+  set special_wire [odb::dbSWire_create $net ROUTED]
+  foreach shape [wire_shapes $net] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      odb::dbSBox_create $special_wire $via $x $y IOWIRE
+    } else {
+      lassign $shape kind layer x1 y1 x2 y2
+      odb::dbSBox_create $special_wire $layer $x1 $y1 $x2 $y2 IOWIRE
+    }
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]]
+  }
+  $net clearGuides
+  $net setSpecial
+  set wire [$net getWire]
+  $wire detach
+  dict set held [$net getName] [list $net $wire $guides]
+}
+utl::report "route_cut: [dict size $held] nets held"
+
+# A net routed again gets one guide box over its pins, one global-route cell
+# (GCELLGRID STEP 570 in the router log) wider on each side, on M1 to M6, in
+# place of its old guides. The old guides follow the old wire and need not
+# hold every pin access that the obstructions leave.
+set step 570
+set die  [$block getDieArea]
+dict for {name net} $reroute {
+  odb::dbWire_destroy [$net getWire]
+  set box [$net getTermBBox]
+  set x1 [expr {max([$die xMin], ([$box xMin] / $step - 1) * $step)}]
+  set y1 [expr {max([$die yMin], ([$box yMin] / $step - 1) * $step)}]
+  set x2 [expr {min([$die xMax], ([$box xMax] / $step + 2) * $step)}]
+  set y2 [expr {min([$die yMax], ([$box yMax] / $step + 2) * $step)}]
+  $net clearGuides
+  for {set level 1} {$level <= 6} {incr level} {
+    set layer [$tech findLayer M$level]
+    set above [$tech findLayer M[expr {$level + 1}]]
+    if {$level > 1} { odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0 }
+    if {$level < 6} { odb::dbGuide_create $net $layer $above [odb::new_Rect $x1 $y1 $x2 $y2] 0 }
+  }
+}
+
+# ==============================================================================
+# Route
+# ==============================================================================
+
+# Access points stored by the first route would put the same vias back, so
+# pin access is computed again with the obstructions in place.
+set last_pattern -1
+foreach inst [$block getInsts] {
+  set last_pattern [expr {max($last_pattern, [$inst getPinAccessIdx])}]
+  $inst setPinAccessIdx -1
+}
+foreach lib [[$block getDb] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set pattern 0} {$pattern <= $last_pattern} {incr pattern} { $mpin clearPinAccess $pattern }
+      }
+    }
+  }
+}
+foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
+
+set_thread_count 8
+detailed_route -output_drc $build_dir/reports/5_route_cut_drc.rpt -verbose 1
+set_thread_count $::env(NUM_CORES)
+
+# ==============================================================================
+# Held nets back, obstructions out
+# ==============================================================================
+
+dict for {name entry} $held {
+  lassign $entry net wire guides
+  foreach special_wire [$net getSWires] { odb::dbSWire_destroy $special_wire }
+  $net clearSpecial
+  $wire attach $net
+  foreach guide $guides { odb::dbGuide_create $net {*}$guide }
+}
+foreach obstruction $keep_out { odb::dbObstruction_destroy $obstruction }
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+dict for {name net} $reroute {
+  if {[$net getWire] eq "NULL"} { utl::error FLW 80 "route_cut: $name has no wire after routing" }
+}
+
+set crowded [crowded_cuts]
+if {[llength $crowded]} {
+  foreach item $crowded {
+    lassign $item name pin_cut cut
+    utl::report [format "route_cut: %s still at (%.3f %.3f), pin cut of %s" $name \
+      [expr {[lindex $cut 0] / 1000.0}] [expr {[lindex $cut 1] / 1000.0}] [lindex $pin_cut 4]]
+  }
+  utl::error FLW 81 "route_cut: [llength $crowded] routed V1 cuts still nearer than $cut_rule nm to a pin cut"
+}
+
+lassign [check_boxes $boxes after] single_after between_after
+utl::report "route_cut: router check on [llength $boxes] boxes, [llength $between_after] markers between nets, $single_after on one net (before: [llength $between_before] and $single_before)"
+set rerouted_names [lmap name [dict keys $reroute] {string map {\\ {}} $name}]
+set new_markers {}
+foreach marker $between_after {
+  if {$marker in $between_before} continue
+  foreach source [lindex $marker 2] {
+    if {[string map {\\ {}} [string range $source 4 end]] in $rerouted_names} { lappend new_markers $marker; break }
+  }
+}
+foreach marker $new_markers { utl::report "route_cut: new marker $marker" }
+if {[llength $new_markers] || $single_after > $single_before} {
+  write_db $build_dir/5_route_cut_unchecked.odb
+  utl::error FLW 83 "route_cut: new router markers beside the nets routed again"
+}
+
+check_antennas -report_file $build_dir/reports/5_route_cut_antenna.rpt
+write_db $build_dir/5_route_cut.odb
+file copy -force $::env(SDC_FILE) $build_dir/5_route_cut.sdc
