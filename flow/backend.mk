@@ -152,6 +152,19 @@ signoff_run: $(FLOW_BUILD)/6_eco.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 	  --out $(BACKEND_SCRATCH)/signoff_full
 
+# ==============================================================================
+# Pictures
+# ==============================================================================
+
+# The picture reads the database that the build folder holds and starts no
+# stage, so it can also be drawn from a copied database. The script is not an
+# input of a stage.
+.PHONY: layout_picture
+
+layout_picture:
+	openroad -python -exit -no_init $(FLOW_SCRIPTS)/layout_picture.py \
+	  $(FLOW_BUILD)/6_eco.odb $(FLOW_ROOT)/runs/jonquil_ccu_layout.png
+
 congestion_map: $(FLOW_BUILD)/5_route.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OPENROAD_CMD="openroad -gui -exit -no_init -threads $(NUM_CORES)" \
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/congestion_map.tcl RUN_LOG_NAME_STEM=5_route_congestion
