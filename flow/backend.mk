@@ -156,15 +156,15 @@ signoff_run: $(FLOW_BUILD)/6_eco.gds
 # Pictures
 # ==============================================================================
 
-# The picture reads the database that the build folder holds and starts no
-# stage, so it can also be drawn from a copied database. The script is not an
+# Both pictures read the database that the build folder holds and start no
+# stage, so they can also be drawn from copied databases. Neither script is an
 # input of a stage.
-.PHONY: layout_picture
+.PHONY: layout_picture congestion_map
 
 layout_picture:
 	openroad -python -exit -no_init $(FLOW_SCRIPTS)/layout_picture.py \
 	  $(FLOW_BUILD)/6_eco.odb $(FLOW_ROOT)/runs/jonquil_ccu_layout.png
 
-congestion_map: $(FLOW_BUILD)/5_route.odb
-	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OPENROAD_CMD="openroad -gui -exit -no_init -threads $(NUM_CORES)" \
-	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/congestion_map.tcl RUN_LOG_NAME_STEM=5_route_congestion
+congestion_map:
+	DATABASE=$(FLOW_BUILD)/5_1_grt.odb PICTURE=$(FLOW_ROOT)/runs/jonquil_ccu_congestion.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init $(FLOW_SCRIPTS)/congestion_map.tcl
