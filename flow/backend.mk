@@ -162,9 +162,9 @@ signoff_run: $(FLOW_BUILD)/6_eco.gds
 .PHONY: layout_picture congestion_map
 
 layout_picture:
-	openroad -python -exit -no_init $(FLOW_SCRIPTS)/layout_picture.py \
+	openroad -python -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/layout_picture.py \
 	  $(FLOW_BUILD)/6_eco.odb $(FLOW_ROOT)/runs/jonquil_ccu_layout.png
 
 congestion_map:
 	DATABASE=$(FLOW_BUILD)/5_1_grt.odb PICTURE=$(FLOW_ROOT)/runs/jonquil_ccu_congestion.png \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init $(FLOW_SCRIPTS)/congestion_map.tcl
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/congestion_map.tcl
