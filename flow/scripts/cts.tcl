@@ -290,6 +290,13 @@ proc net_arrival {net} {
   return [get_property [get_pins [$driver getName]] arrival_max_rise]
 }
 
+# The flow's merged constraints let scan_clk reach every tree through the
+# root mux, and an arrival property is the latest or earliest over every
+# clock and both corners. While the SRAM drivers are chosen, test_mode is
+# held at 0, so the first guess below reads the debug clock's late arrival,
+# which is the slow corner's.
+set_case_analysis 0 [get_ports test_mode]
+
 set pairs {}
 foreach ram $rams {
   if {[$ram getOrient] ne "MY"} continue
@@ -341,24 +348,51 @@ estimate_parasitics -placement
 report_worst_slack -max
 
 # An SRAM is measured as the clock report does: the mean latency of its
-# writers' clock pins against its own, each midway between early and late.
-proc latency {pin} {
-  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+# writers' clock pins against its own, each midway between the early and the
+# late arrival of the debug clock at SS. Both arrivals come from the checks at
+# the cell's data pins (the capture clock's delay of a setup check and of a
+# hold check in the slow scene), since an arrival property would mix the
+# corners: in 1.0 it put the SRAMs about 5 ps off the clock report.
+proc debug_latencies {cells} {
+  set pins [get_pins -of_objects $cells -filter "direction == input"]
+  set arrivals [dict create]
+  foreach path_delay {max min} {
+    foreach end [find_timing_paths -to $pins -path_delay $path_delay -scene slow \
+                   -group_path_count 1000000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
+      if {[get_name [sta::PathEnd_target_clk $end]] ne "dbg_clk"} continue
+      set cell [get_name [get_cells -of_objects [sta::PathEnd_pin $end]]]
+      dict set arrivals $cell $path_delay [expr {1e12 * [sta::PathEnd_target_clk_delay $end]}]
+    }
+  }
+  set latencies [dict create]
+  foreach cell $cells {
+    set name [get_name $cell]
+    if {![dict exists $arrivals $name max] || ![dict exists $arrivals $name min]} {
+      utl::error FLW 66 "no debug clock check at SS on the data pins of $name"
+    }
+    dict set latencies $name [expr {([dict get $arrivals $name max] + [dict get $arrivals $name min]) / 2.0}]
+  }
+  return $latencies
 }
 
 proc ram_ahead {ram} {
-  set clock_pin [get_pins [$ram getName]/clk]
+  set ram_cell [get_cells [$ram getName]]
   set writers {}
-  foreach pin [get_pins -of_objects [get_cells [$ram getName]] -filter "direction == input"] {
+  set writer_cells [dict create]
+  foreach pin [get_pins -of_objects $ram_cell -filter "direction == input"] {
     if {[get_property $pin lib_pin_name] eq "clk"} continue
     foreach start [get_fanin -to $pin -startpoints_only -flat] {
       if {[get_property $start is_port]} continue
       set cell [get_cells -of_objects $start]
       if {[[sta::sta_to_db_inst $cell] findITerm CLK] eq "NULL"} continue
-      lappend writers [latency [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
+      lappend writers [get_name $cell]
+      dict set writer_cells [get_name $cell] $cell
     }
   }
-  return [expr {[tcl::mathop::+ {*}$writers] / double([llength $writers]) - [latency $clock_pin]}]
+  set latencies [debug_latencies [concat [list $ram_cell] [dict values $writer_cells]]]
+  set total 0.0
+  foreach writer $writers { set total [expr {$total + [dict get $latencies $writer]}] }
+  return [expr {$total / [llength $writers] - [dict get $latencies [get_name $ram_cell]]}]
 }
 
 proc pair_window {members} {
@@ -461,6 +495,7 @@ foreach entry $sram_pairs {
     [$driver getName] [[$driver getMaster] getName] $low $high]
 }
 utl::report "cts: $resized SRAM drivers given another cell"
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
