@@ -9,6 +9,7 @@
     "rtl/ccu_pll.sv",
     "rtl/ccu_clock_root.sv",
     "rtl/ccu_pll_ctrl.sv",
+    "rtl/ccu_revision_bit.sv",
     "rtl/ccu_apb.sv",
     "rtl/ccu_irq.sv",
     "rtl/ccu_regs.sv",

@@ -15,7 +15,8 @@ for flavour in SL L R; do
     sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
         "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
         "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
-        "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+        "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
+        "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 done > "$work/cells.v"
 
 # XCHECK_RTL points at another copy of rtl/, to show the check failing

@@ -26,6 +26,15 @@ package ccu_ref_model;
   localparam logic [31:0] CRC_POLY_REFLECTED = 32'hEDB88320;
 
   // ==========================================================================
+  // Identification
+  // ==========================================================================
+
+  localparam logic [15:0] ID_BLOCK_CODE    = 16'h4A43;
+  localparam logic [7:0]  ID_BASE_RELEASE  = 8'h02;
+  localparam logic [7:0]  ID_METAL_RELEASE = 8'h00;
+  localparam logic [31:0] ID_VALUE         = {ID_BLOCK_CODE, ID_BASE_RELEASE, ID_METAL_RELEASE};
+
+  // ==========================================================================
   // Domain and sequencer states
   // ==========================================================================
 

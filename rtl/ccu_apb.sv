@@ -35,8 +35,10 @@ module ccu_apb (
   input  logic        ack_tag
 );
 
-  localparam logic [31:0] ID_VALUE   = 32'h4A43_0100;
-  localparam int          WAIT_LIMIT = 64;
+  localparam logic [15:0] BLOCK_CODE    = 16'h4A43;
+  localparam logic [7:0]  BASE_RELEASE  = 8'h02;
+  localparam logic [7:0]  METAL_RELEASE = 8'h00;
+  localparam int          WAIT_LIMIT    = 64;
 
   typedef enum logic [1:0] {
     IDLE    = 2'd0,
@@ -44,6 +46,8 @@ module ccu_apb (
     RETURN  = 2'd2
   } handshake_t;
 
+  logic [7:0]  metal_release;
+  logic [31:0] id_value;
   logic        setup;
   logic        local_access;
   logic        local_known;
@@ -87,6 +91,18 @@ module ccu_apb (
   );
 
   // --------------------------------------------------------------------------
+  // Revision field
+  // --------------------------------------------------------------------------
+
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    ccu_revision_bit #(.VALUE(METAL_RELEASE[i])) u_bit (
+      .level (metal_release[i])
+    );
+  end
+
+  assign id_value = {BLOCK_CODE, BASE_RELEASE, metal_release};
+
+  // --------------------------------------------------------------------------
   // APB-domain register decode
   // --------------------------------------------------------------------------
 
@@ -98,7 +114,7 @@ module ccu_apb (
     local_value = '0;
     local_write = '0;
     case (apb_paddr[7:2])
-      6'h00: local_value = ID_VALUE;
+      6'h00: local_value = id_value;
       6'h01: begin
         local_value    = pll_ctrl_value;
         local_write[0] = apb_pwrite;

@@ -41,7 +41,6 @@ module jonquil_ccu_tb;
   localparam logic [15:0] MASK_ADDR          = 16'h4000;
   localparam logic [15:0] IMAGE_ADDR         = 16'h8000;
 
-  localparam logic [31:0] ID_VALUE           = 32'h4A430100;
   localparam logic [31:0] PLL_CTRL_RESET     = 32'h00010000;
 
   localparam logic [31:0] CTRL_TRIGGER       = 32'h1;
