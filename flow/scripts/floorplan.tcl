@@ -237,6 +237,69 @@ foreach pattern {*u_dbg_mux*u_mux *u_dbg_mux*u_select *u_root_gate*u_gate} {
 }
 
 # ==============================================================================
+# Revision cells
+# ==============================================================================
+
+# Each bit of ID[7:0] has a TIEHI and a TIELO of its own. The two abut in the
+# row of the bit's apb_prdata pin, just inside the west edge, so that a
+# metal-only release changes the bit by moving one short wire. They are fixed
+# and dont_touch before the tie repair below, which would otherwise give each
+# load a new TIEHI and remove the cell in the wrapper.
+set revision_cells [get_cells -hierarchical *g_revision*u_bit.u_*]
+if {[llength $revision_cells] != 16} {
+  utl::error FLW 6 "found [llength $revision_cells] revision tie cells, expected 16"
+}
+set_dont_touch $revision_cells
+
+set revision_pairs [dict create]
+foreach cell $revision_cells {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![regexp {g_revision\W+(\d+)\W.*u_bit\.u_(high|low)$} [$inst getName] -> index level]} {
+    utl::error FLW 7 "revision cell [$inst getName] has no bit index"
+  }
+  dict set revision_pairs $index $level $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+  }
+}
+
+set placed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} { lappend placed_boxes [$inst getBBox] }
+}
+
+set revision_inset 5.0
+foreach index [lsort -integer [dict keys $revision_pairs]] {
+  set high  [dict get $revision_pairs $index high]
+  set low   [dict get $revision_pairs $index low]
+  set width [um [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]]
+  set pin   [[lindex [[$block findBTerm "apb_prdata\[$index\]"] getBPins] 0] getBBox]
+  set row   [expr {int(([um [$pin yMin]] - $core_y0) / 0.27)}]
+  set y     [expr {$core_y0 + $row * 0.27}]
+  set x     [expr {$core_x0 + [snap $revision_inset 0.054]}]
+
+  # Step east past taps and endcaps to the first free pair of sites
+  while {[llength [lsearch -all -inline -not -exact [lmap box $placed_boxes {
+    expr {[um [$box yMin]] < $y + 0.27 && [um [$box yMax]] > $y && [um [$box xMin]] < $x + $width && [um [$box xMax]] > $x}
+  }] 0]]} {
+    set x [expr {$x + 0.054}]
+  }
+
+  set orient R0
+  foreach site_row [$block getRows] {
+    set box [$site_row getBBox]
+    if {abs([um [$box yMin]] - $y) < 0.001 && [um [$box xMin]] <= $x && [um [$box xMax]] >= $x + $width} {
+      set orient [$site_row getOrient]
+    }
+  }
+  place_inst -name [$high getName] -origin [list $x $y] -orientation $orient -status FIRM
+  place_inst -name [$low getName] -origin [list [expr {$x + [um [[$high getMaster] getWidth]]}] $y] \
+    -orientation $orient -status FIRM
+  lappend placed_boxes [$high getBBox] [$low getBBox]
+}
+utl::report "floorplan: [dict size $revision_pairs] revision tie pairs fixed beside the apb_prdata pins"
+
+# ==============================================================================
 # Tie cells
 # ==============================================================================
 
