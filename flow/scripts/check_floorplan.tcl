@@ -288,6 +288,93 @@ if {$spread > 2} { lappend problems "chain lengths differ by $spread" }
 verdict scan_chains $problems "(lengths $lengths, $latches lock-up latches)"
 
 # ==============================================================================
+# Revision cells
+# ==============================================================================
+
+# Each bit of ID[7:0] keeps the TIEHI and the TIELO of its wrapper, fixed and
+# dont_touch, abutting in one row within 10 um of its apb_prdata pin. The cell
+# that the bit uses must reach the D pin of its apb_prdata register through
+# logic alone, and the other cell must drive nothing.
+set problems {}
+set pairs [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {g_revision\W+(\d+)\W.*u_bit\.u_(high|low)$} [$inst getName] -> index level]} {
+    dict set pairs $index $level $inst
+  }
+}
+if {![dict size $pairs]} {
+  lappend problems "no revision tie cells"
+} elseif {[lsort -integer [dict keys $pairs]] ne {0 1 2 3 4 5 6 7}} {
+  lappend problems "revision tie cells for bits [lsort -integer [dict keys $pairs]], not 0 to 7"
+}
+set metal_release 0
+foreach index [lsort -integer [dict keys $pairs]] {
+  if {[dict size [dict get $pairs $index]] != 2} { lappend problems "bit $index lacks a tie cell"; continue }
+  set high [dict get $pairs $index high]
+  set low  [dict get $pairs $index low]
+  if {[[$high getMaster] getName] ne "TIEHIx1_ASAP7_75t_L" || [[$low getMaster] getName] ne "TIELOx1_ASAP7_75t_L"} {
+    lappend problems "bit $index has [[$high getMaster] getName] and [[$low getMaster] getName]"
+  }
+
+  # Placement
+  foreach inst [list $high $low] {
+    if {[$inst getPlacementStatus] ne "FIRM"} { lappend problems "[$inst getName] is [$inst getPlacementStatus]" }
+    if {![$inst isDoNotTouch]} { lappend problems "[$inst getName] is not dont_touch" }
+  }
+  set high_box [$high getBBox]
+  set low_box  [$low getBBox]
+  if {[$high_box yMin] != [$low_box yMin] || ([$high_box xMax] != [$low_box xMin] && [$low_box xMax] != [$high_box xMin])} {
+    lappend problems "bit $index cells do not abut in one row"
+  }
+  set pin [lindex [[$block findBTerm "apb_prdata\[$index\]"] getBPins] 0]
+  set distance [um [expr {abs([$high_box yMin] - [[$pin getBBox] yMin]) + [$high_box xMin] - [[$pin getBBox] xMax]}]]
+  if {$distance > 10.0} { lappend problems [format "bit %d cells lie %.1f um from apb_prdata\[%d\]" $index $distance $index] }
+
+  # Cell in use
+  set used {}
+  foreach inst [list $high $low] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[llength [lsearch -all -inline -not -exact [lmap other [[$iterm getNet] getITerms] {expr {$other eq $iterm}}] 1]]} {
+        lappend used $inst
+      }
+    }
+  }
+  if {[llength $used] != 1} { lappend problems "bit $index drives logic from [llength $used] tie cells"; continue }
+  if {$used eq $high} { set metal_release [expr {$metal_release | (1 << $index)}] }
+
+  # Forward cone of the used cell up to the first registers
+  set frontier [list [[lindex [$used getITerms] [lsearch -exact [lmap iterm [$used getITerms] {$iterm isOutputSignal}] 1]] getNet]]
+  set seen     $frontier
+  set reached  0
+  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] findMTerm CLK] ne "NULL"} {
+          if {[regexp {^u_apb\.apb_prdata\W+(\d+)\W} [$load getName] -> register] && $register == $index && \
+              [[$iterm getMTerm] getName] eq "D"} {
+            set reached 1
+          }
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [lsearch -exact $seen [$output getNet]] < 0} {
+            lappend next [$output getNet]
+            lappend seen [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {!$reached} { lappend problems "bit $index from [$used getName] does not reach apb_prdata\[$index\]" }
+}
+verdict revision_cells $problems [format "(ID\[7:0\] = 0x%02X from %d tie pairs)" $metal_release [dict size $pairs]]
+
+# ==============================================================================
 # Verdict
 # ==============================================================================
 
