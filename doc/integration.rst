@@ -368,12 +368,21 @@ The debug clock is brought up after a cold reset as follows.
 
 1. Release ``apb_presetn`` and ``ccu_rst_n``, with ``test_mode`` and
    ``scan_en`` at 0.
-2. Read ``ID`` and check that it is 0x4A430100.
+2. Read ``ID`` and check that it is 0x4A430200.
 3. Write ``PLL_CTRL`` with ``RESET`` at 1 and ``CFG`` set to the value that
    the PLL data sheet gives for 1.1 GHz from the 100 MHz reference.
 4. Write ``PLL_CTRL`` with ``RESET`` at 0. ``CFG`` keeps its value.
 5. Poll ``PLL_STATUS`` until ``DBG_UP`` is 1.
 6. Write ``IRQ_ENABLE`` with the causes that firmware handles.
+
+A metal-only release on this base changes ``ID[7:0]`` alone. Bit i is wired
+from one cell of its own pair, a ``TIEHIx1_ASAP7_75t_L`` and a
+``TIELOx1_ASAP7_75t_L`` that abut in one row near the ``apb_prdata[i]`` pin
+(instances ``u_apb.g_revision[i].u_bit.u_high`` and ``u_low``). To change the
+bit, its wire is moved from one cell to the other, on metal and via layers only.
+Both cells stay fixed and dont_touch in every release, so that the base layers
+are unchanged. Firmware that must run on every metal-only release of a base
+checks ``ID[31:8]`` and reads ``ID[7:0]`` as the metal-only release.
 
 7 Test mode and scan
 ====================

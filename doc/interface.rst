@@ -143,12 +143,23 @@ of the debug domain.
 ======  ===============  ======  ===========  ===================================================
 Offset  Name             Access  Reset        Fields
 ======  ===============  ======  ===========  ===================================================
-0x000   ``ID``           RO      0x4A430100   block identifier
+0x000   ``ID``           RO      0x4A430200   [31:16] ``BLOCK``, [15:8] ``BASE``, [7:0] ``METAL``
 0x004   ``PLL_CTRL``     RW      0x00010000   [16] ``RESET``, [11:0] ``CFG``
 0x008   ``PLL_STATUS``   RO/W1C  0x00000000   [0] ``LOCK``, [1] ``LOCK_LOST`` (W1C), [2] ``DBG_UP``
 0x00C   ``IRQ_STATUS``   RO      0x00000000   [4:0] interrupt causes, table in section 5
 0x010   ``IRQ_ENABLE``   RW      0x00000000   [4:0] one enable per cause
 ======  ===============  ======  ===========  ===================================================
+
+The fields of ``ID`` are listed below. ``METAL`` is 0 on every new base and
+counts the metal-only releases made on it.
+
+=========  ==========  ======  ====================================================
+Bits       Field       Value   Meaning
+=========  ==========  ======  ====================================================
+[31:16]    ``BLOCK``   0x4A43  block code of Jonquil-CCU
+[15:8]     ``BASE``    0x02    base release, 0x01 in release 1.0 and 0x02 in 1.1
+[7:0]      ``METAL``   0x00    metal-only release on the current base
+=========  ==========  ======  ====================================================
 
 ``PLL_CTRL`` is reset by ``ccu_rst_n`` only. ``RESET`` drives the PLL's
 ``RESET`` pin and ``CFG`` its twelve control pins. The rules for writing it are:

@@ -184,11 +184,11 @@ document states.
 4.1 Units
 ---------
 
-The RTL has one module per file. Each SRAM, clock gate, clock mux and
-synchronizer sits behind a wrapper (``ccu_sram``, ``ccu_clock_gate``,
-``ccu_clock_mux``, ``ccu_sync``, ``ccu_reset_sync``). The units and the cell
-counts estimated for them before the first synthesis, at a compressor width of
-32 bytes, are listed below.
+The RTL has one module per file. Each SRAM, clock gate, clock mux, synchronizer
+and revision tie pair sits behind a wrapper (``ccu_sram``, ``ccu_clock_gate``,
+``ccu_clock_mux``, ``ccu_sync``, ``ccu_reset_sync``, ``ccu_revision_bit``). The
+units and the cell counts estimated for them before the first synthesis, at a
+compressor width of 32 bytes, are listed below.
 
 ==================  =====  ================================================  ============
 Unit                Clock  Function                                          Estimate
@@ -286,6 +286,39 @@ south pins would not fit the period. The CRC runs beside the compressor. It
 takes the data term of a slice in one cycle and adds the feedback term in the
 next. Any further stage that the placed trial netlist calls for is added in the
 RTL before freeze. The latency can grow, and the rate cannot change.
+
+4.5 Revision field
+------------------
+
+``ID`` holds the block code in ``ID[31:16]``, the base release in
+``ID[15:8]`` and the metal-only release in ``ID[7:0]``. The values of each
+release are listed below.
+
+=======  ==============  ===========  ===============================================
+Release  ``ID``          ``ID[7:0]``  Source of ``ID[7:0]``
+=======  ==============  ===========  ===============================================
+1.0      0x4A430100      0x00         constant in the read multiplexer
+1.1      0x4A430200      0x00         eight ``ccu_revision_bit`` wrappers, all low
+=======  ==============  ===========  ===============================================
+
+A metal-only release must be able to change ``ID[7:0]`` without new base
+layers. In 1.0 the whole of ``ID`` was a constant, which synthesis folds into
+the read multiplexer, so no wire carries it. In 1.1 each bit of ``ID[7:0]``
+comes from its own ``ccu_revision_bit`` in ``ccu_apb``. The wrapper holds a
+``TIEHIx1_ASAP7_75t_L`` and a ``TIELOx1_ASAP7_75t_L`` side by side, and its
+output is wired to the cell that its ``VALUE`` parameter selects. A
+metal-only release changes a bit by moving that one wire to the other cell.
+
+Yosys keeps kit cells as boxes, so the bit reaches the read multiplexer as a
+signal and not as a constant. Both cells carry a keep attribute, because Yosys
+otherwise removes the cell whose output is unused. The floorplan places each
+pair in the row of its ``apb_prdata`` pin, about 5 um inside the west edge of
+the core, with the two cells abutting. Both cells and their output nets are
+fixed and dont_touch before the tie repair, which gives every other tie-high
+load its own cell and would otherwise replace the TIEHI of the pair. The
+floorplan check (section 14.3) holds every placed database to this, and it
+traces the cell that each bit uses to the D pin of its ``apb_prdata``
+register.
 
 5 Memories
 ==========
@@ -504,7 +537,11 @@ floorplan, which fills the core to 48.0%. Sign-off holds the die area between
 43,700 and 43,800 um2 as a goal.
 
 From the freeze on, an RTL change needs a reason from a report, a review or a
-failing test.
+failing test. The revision field of release 1.1 (section 4.5) is such a
+change, made after the freeze of 073884b. Its reason is that the constant
+``ID`` of 1.0 leaves a metal-only release no wire to change. It adds the eight
+wrappers and changes the value of ``ID``, and leaves every other function,
+the outline and the pins as they were.
 
 9.2 Arrangement
 ---------------
@@ -545,7 +582,9 @@ long horizontal runs of signals and clocks are on M6 or below.
 The lock filter runs on the raw PLL output, which has no tree. Its registers
 are therefore fenced in a region just west of the root cells beside the PLL,
 so that the PLL output drives a short wire. Each tie-high load gets its own
-tie cell, placed next to it, to avoid long tie nets across the die.
+tie cell, placed next to it, to avoid long tie nets across the die. The
+sixteen tie cells of the revision field are left out of this repair and are
+placed beside the ``apb_prdata`` pins (section 4.5).
 
 9.3 Pins
 --------
@@ -728,13 +767,15 @@ first stage of a synchronizer. The SRAMs and the PLL are not scanned.
 
 The reference model is untimed SystemVerilog. From the register writes and the
 chain contents it gives the stop order, the logs, the image, the masks,
-``IMAGE_BYTES``, ``OVERFLOW`` and ``DUMP_CRC``. The self-checking top-level
-testbench is written from this specification and the interfaces document,
-independently of the RTL. Its workload run is a full 512-capture dump after a
-freeze of all sixteen domains, and it also gives the activity for the power
-check. Other runs test each reset alone in mid-traffic with an access in the
-first cycle after it ends, a PLL reset and relock while frozen, and the cases
-of the Jonquil-CCU design review. The testbench prints the figures listed
+``IMAGE_BYTES``, ``OVERFLOW`` and ``DUMP_CRC``. It also holds the value of
+``ID`` field by field, and the testbench takes the value from it, so that the
+two cannot disagree and neither reads the RTL's constant. The self-checking
+top-level testbench is written from this specification and the interfaces
+document, independently of the RTL. Its workload run is a full 512-capture dump
+after a freeze of all sixteen domains, and it also gives the activity for the
+power check. Other runs test each reset alone in mid-traffic with an access in
+the first cycle after it ends, a PLL reset and relock while frozen, and the
+cases of the Jonquil-CCU design review. The testbench prints the figures listed
 below.
 
 ==================================  ===============================================  ==============
@@ -882,6 +923,7 @@ floorplan and scan targets                         ``make check_floorplan`` on t
 =================================================  =============================================
 
 The floorplan and scan targets are the utilization, the keep-outs, the pin
-sides, the macro orientation, the chains and the routing layers.
+sides, the macro orientation, the chains, the routing layers and the revision
+cells.
 
 Results are kept in the run records.
