@@ -50,6 +50,8 @@ Run    Stage reached        Setup WNS (ps)  TNS (ps)    Hold (ps)    Overflow   
 33     ECO stage (18)       +9.5            0           +3.5         0           0           n/a     45,739      closure
 34     sign-off, ECO db     +13.8           0           +1.7 (19)    0           0           21,412  45,739      closure
 35     sign-off, ECO db     +13.8           0           +1.7 (20)    0           0           21,412  45,739      closure
+36     synthesis, 1.1       n/a             n/a         n/a          n/a         n/a         19,836  40,315      revision_field
+37     global place, 1.1    -281.9 (21)     -2,783      -12.3        n/a         n/a         n/a     n/a         revision_field
 =====  ===================  ==============  ==========  ===========  ==========  ==========  ======  ==========  ======================================
 
 Notes: (1) after the first pass, stopped in the second. (2) func mode at FF;
@@ -86,7 +88,10 @@ passed. (20) `make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` at
 synthesis: the tree database was the same file as the second closure run's,
 the ECO stage made the same five swaps and the same netlist, and sign-off gave
 SIGNOFF PASS with 27 checks passed and the same record; every own check
-passed.
+passed. (21) release 1.1 with the revision field, `make global_place
+NUM_CORES=4` at 3ab3dc4 from an empty build folder; the flow's figures before
+any repair, against -192.9 ps, -1,673 ps and -12.0 ps for the 1.0 global
+placement by the same script.
 
 Area is in um2 and counts standard cells and macros. The protocol model and
 testbench runs that changed the RTL are recorded in release_hold.
