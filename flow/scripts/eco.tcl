@@ -15,19 +15,13 @@ foreach inst [$block getInsts] { dict set masters_final [$inst getName] [[$inst 
 # Parasitics
 # ==============================================================================
 
-# The session reads parasitics and never extracts them, because extraction
-# drops the router's patches in memory and the incremental route then starts
-# from a damaged layout. Sign-off's own are read when ECO_SIGNOFF_DIR names
-# a sign-off run of this database, else those that the finish stage wrote.
-set spef_slow $build_dir/6_final.spef
-set spef_fast $build_dir/6_final.spef
-if {[info exists ::env(ECO_SIGNOFF_DIR)]} {
-  set spef_slow $::env(ECO_SIGNOFF_DIR)/parasitics/SS.spef
-  set spef_fast $::env(ECO_SIGNOFF_DIR)/parasitics/FF.spef
-}
-utl::report "eco: parasitics from $spef_slow and $spef_fast"
-read_spef -corner slow $spef_slow
-read_spef -corner fast $spef_fast
+# The session reads the finish stage's parasitics and never extracts them,
+# because extraction drops the router's patches in memory and the incremental
+# route then starts from a damaged layout.
+set spef_final $build_dir/6_final.spef
+utl::report "eco: parasitics from $spef_final"
+read_spef -corner slow $spef_final
+read_spef -corner fast $spef_final
 set report_stage eco_start
 source [file join $scripts_dir timing_report.tcl]
 
