@@ -74,6 +74,26 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.gds ;
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.gds ;
 
 # ==============================================================================
+# Base fingerprint
+# ==============================================================================
+
+# The fingerprint is written afresh on every call. A metal-only release
+# rebuilds the base and runs check_fingerprint, which stops unless the base
+# matches the committed reference of the base release.
+FINGERPRINT_STAGE ?= 6_eco
+FINGERPRINT_FILE   = $(FLOW_BUILD)/$(FINGERPRINT_STAGE).fingerprint
+FINGERPRINT_BASE   = $(FLOW_ROOT)/flow/base/jonquil_ccu.fingerprint
+
+.PHONY: fingerprint check_fingerprint
+
+fingerprint: $(FLOW_BUILD)/$(FINGERPRINT_STAGE).odb
+	FINGERPRINT_STAGE=$(FINGERPRINT_STAGE) $(FLOW_ORFS) run \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/fingerprint.py RUN_LOG_NAME_STEM=fingerprint_$(FINGERPRINT_STAGE)
+
+check_fingerprint: fingerprint
+	python3 $(FLOW_SCRIPTS)/fingerprint_check.py $(FINGERPRINT_BASE) $(FINGERPRINT_FILE)
+
+# ==============================================================================
 # Hand-off views
 # ==============================================================================
 
