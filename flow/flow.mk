@@ -45,10 +45,11 @@ FLOW_CONFIG = $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk $(FLOW_VIEWS)
 FLOW_COMMON = $(FLOW_CONFIG) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SDC)
 FLOW_KEYS   = COMPRESS_BYTES=$(COMPRESS_BYTES) DONT_USE=$(FLOW_DONT_USE) NUM_CORES=$(NUM_CORES)
 
-# Global placement and detailed routing change with the thread count, so
-# every file of the build folder is made with 8 threads whatever the command
-# line says, and the count is a digest key. Reports, checks and ad hoc
-# sessions keep NUM_CORES, to avoid loading a shared machine beyond it.
+# A multi-threaded step such as detailed routing can give another layout at
+# another thread count, so every file of the build folder is made with 8
+# threads whatever the command line says, and the count is a digest key.
+# Reports, checks and ad hoc sessions keep NUM_CORES, to avoid loading a
+# shared machine beyond it.
 FLOW_THREADS := 8
 $(FLOW_BUILD)/%: override NUM_CORES := $(FLOW_THREADS)
 $(FLOW_ROOT)/signoff/jonquil_ccu_bumps.toml: override NUM_CORES := $(FLOW_THREADS)
