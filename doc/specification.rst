@@ -885,3 +885,49 @@ The floorplan and scan targets are the utilization, the keep-outs, the pin
 sides, the macro orientation, the chains and the routing layers.
 
 Results are kept in the run records.
+
+15 Base fingerprint
+===================
+
+A base release is the layout on which later metal-only releases are made, so
+it must be rebuilt exactly from its own sources. Every stage runs at 8 threads
+whatever ``NUM_CORES`` is set to, because a multi-threaded step such as
+detailed routing can give another layout at another thread count, and the
+count is part of every stage's digest. The ECO stage reads the parasitics
+that the finish stage wrote, never those of a sign-off run.
+
+``make fingerprint`` writes the placement of the ECO stage's output as text
+(``build/jonquil_ccu/6_eco.fingerprint``, by ``flow/scripts/fingerprint.py``).
+Its lines are listed below. Coordinates are in database units, 1,000 to the
+micron.
+
+==========  ====================================================================
+Line        Holds
+==========  ====================================================================
+design      block name
+units       database units to the micron
+die, core   lower-left and upper-right corners
+cells       number of instances, fill, taps and spare cells included
+pins        number of block pins and an md5 over each pin's name, direction,
+            layer, shape and placement status
+macro       one line for each SRAM and for the PLL, with the master, place,
+            orientation and placement status
+master      one line for each master, with its instance count
+row         one line for each placement row, with its index, y, cell count and
+            an md5 over its cells in x order (name, master, x, y, orientation
+            and placement status of each)
+==========  ====================================================================
+
+A cell that is off the row grid or not placed is hashed into a row line of
+its own, named by its y or ``unplaced``. The fingerprint of the ECO database
+has about 720 lines and is written in under 20 seconds.
+
+The release run of a base release writes the fingerprint, which is committed
+with its generator as ``flow/base/jonquil_ccu.fingerprint``. A metal-only
+release rebuilds the base and runs ``make check_fingerprint``, which writes
+the fingerprint again and compares it with that file entry by entry, leaving
+out the comment lines at the top. The check fails unless every entry is
+equal. It names each entry that differs, up to 20, and its last line names
+the first. It also fails when the reference is missing or holds a line that
+it cannot read. The reference of release 1.1 is written from the release run
+of 1.1.
