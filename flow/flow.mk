@@ -100,7 +100,7 @@ ir_floorplan: $(FLOW_ROOT)/signoff/jonquil_ccu_bumps.toml
 global_place: $(FLOW_BUILD)/global_place.odb
 
 $(FLOW_BUILD)/global_place.digest: $(FLOW_BUILD)/pdn.odb FLOW_FORCE
-	$(call flow_digest,$< $(FLOW_COMMON) $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/scan_common.tcl $(FLOW_SCRIPTS)/check_timing_setup.tcl,$(FLOW_KEYS))
+	$(call flow_digest,$< $(FLOW_COMMON) $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/spare_cells.tcl $(FLOW_SCRIPTS)/scan_common.tcl $(FLOW_SCRIPTS)/check_timing_setup.tcl,$(FLOW_KEYS))
 
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/global_place.digest
 	$(call FLOW_OPENROAD,global_place)

@@ -80,10 +80,15 @@ utl::report [format "place: %d lock filter registers fenced at (%.2f %.2f) to (%
   [expr {$fence_x1 / double($dbu)}] [expr {$fence_y1 / double($dbu)}]]
 
 # ==============================================================================
-# Scan chains and legalization
+# Scan chains, spare cells and legalization
 # ==============================================================================
 
 source [file join $scripts_dir scan_stitch.tcl]
+
+# The constraints are checked before the spares, whose flop clocks are tied
+# low and would show as unclocked. The spare script checks what they add.
+source [file join $scripts_dir check_timing_setup.tcl]
+source [file join $scripts_dir spare_cells.tcl]
 global_connect
 
 detailed_placement
@@ -97,7 +102,6 @@ write_stage global_place_legal
 foreach net_name {VDD VSS VDDA} {
   check_power_grid -net $net_name -error_file $build_dir/reports/global_place_$net_name.rpt
 }
-source [file join $scripts_dir check_timing_setup.tcl]
 
 estimate_parasitics -placement
 utl::report [format "timing: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
