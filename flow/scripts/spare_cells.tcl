@@ -142,6 +142,24 @@ foreach region [$block getRegions] {
   }
 }
 
+# The channel between the two SRAM rows is kept for the clock spine and its
+# leaf drivers, which the tree stage places along its middle.
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} { lappend rams [$inst getBBox] }
+}
+set rows_west   [tcl::mathfunc::min {*}[lmap box $rams {$box xMin}]]
+set rows_bottom [tcl::mathfunc::min {*}[lmap box $rams {$box yMin}]]
+set rows_top    [tcl::mathfunc::max {*}[lmap box $rams {$box yMax}]]
+set middle      [expr {($rows_top + $rows_bottom) / 2}]
+set channel_bottom $rows_bottom
+set channel_top    $rows_top
+foreach box $rams {
+  if {[$box yMax] < $middle} { set channel_bottom [expr {max($channel_bottom, [$box yMax])}] }
+  if {[$box yMin] > $middle} { set channel_top [expr {min($channel_top, [$box yMin])}] }
+}
+add_keepout [$core xMin] $channel_bottom [$core xMax] $channel_top
+
 proc cluster_fits {x y} {
   global row_spans cluster_rows cluster_w row_h site_w keepouts keepout_bin
   set x1 [expr {$x + $cluster_w}]
@@ -361,13 +379,6 @@ if {$worst > $reach_limit} {
 
 # The SRAM rows split the core into the north control band, the south
 # datapath band, the west APB band beside the rows and the rows themselves.
-set rams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} { lappend rams [$inst getBBox] }
-}
-set rows_west   [tcl::mathfunc::min {*}[lmap box $rams {$box xMin}]]
-set rows_bottom [tcl::mathfunc::min {*}[lmap box $rams {$box yMin}]]
-set rows_top    [tcl::mathfunc::max {*}[lmap box $rams {$box yMax}]]
 set bands [dict create north 0 west 0 south 0 rows 0]
 foreach cluster $clusters {
   lassign $cluster x y
