@@ -16,6 +16,9 @@ BUFFER      = re.compile(r"^(BUF|HB)")
 INVERTER    = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP   = re.compile(r"^SDF")
 LATCH       = re.compile(r"^D[HL]L")
+FLOP        = re.compile(r"^DFF")
+RESET_FLOP  = re.compile(r"^DFFASR")
+SPARE       = re.compile(r"^spare_")
 
 TOKEN = re.compile(r"""
     (?P<space>\s+)
@@ -419,14 +422,15 @@ def trace_chain(netlist, chain):
 
 
 def trace_all(netlist):
-    chains   = {}
-    problems = []
+    chains    = {}
+    problems  = []
+    unscanned = {"reset": 0, "spare": 0}
     for port in ("scan_in", "scan_out"):
         bit_range = netlist.buses.get(port)
         if bit_range is None or abs(bit_range[0] - bit_range[1]) + 1 != CHAIN_COUNT:
             problems.append(f"port {port} is not {CHAIN_COUNT} bits wide")
     if problems:
-        return chains, problems
+        return chains, problems, unscanned
 
     # A net that the written netlist joins to a port of the same name shows
     # up here as a second driver.
@@ -449,6 +453,24 @@ def trace_all(netlist):
         missing = sorted(name for name, cell in netlist.cells.items() if pattern.match(cell) and name not in on_chain)
         if missing and len(chains) == CHAIN_COUNT:
             problems.append(f"{kind} on no chain: {len(missing)}, first {missing[0]}")
+
+    # Flops off the chains by design: the asynchronous set and reset flops of
+    # the reset synchronizers and forced-low outputs, and the spare flops,
+    # known by their names alone. A spare may not be a scan flop or latch.
+    off_chain = []
+    for name, cell in netlist.cells.items():
+        if SPARE.match(name):
+            if SCAN_FLOP.match(cell) or LATCH.match(cell):
+                problems.append(f"spare {name} is a {cell}")
+            elif FLOP.match(cell):
+                unscanned["spare"] += 1
+        elif RESET_FLOP.match(cell):
+            unscanned["reset"] += 1
+        elif FLOP.match(cell):
+            off_chain.append(name)
+    if off_chain:
+        problems.append(f"flops on no chain: {len(off_chain)}, first {sorted(off_chain)[0]}")
+
     wrong_enable = []
     for name, cell in netlist.cells.items():
         if not SCAN_FLOP.match(cell):
@@ -466,7 +488,7 @@ def trace_all(netlist):
     lengths = [len(flops) for flops, _, _ in chains.values()]
     if len(lengths) == CHAIN_COUNT and max(lengths) - min(lengths) > 1:
         problems.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one")
-    return chains, problems
+    return chains, problems, unscanned
 
 
 # ==============================================================================
@@ -545,13 +567,13 @@ def main():
             netlist = Netlist(stream.read(), directions)
 
         if arguments.faults:
-            chains, _ = trace_all(netlist)
+            chains, _, _ = trace_all(netlist)
             text = apply_faults(netlist, chains, read_faults(arguments.faults))
             netlist = Netlist(text, directions)
         with open(arguments.simulated, "w") as stream:
             stream.write(netlist.text)
 
-        chains, problems = trace_all(netlist)
+        chains, problems, unscanned = trace_all(netlist)
     except (NetlistError, OSError) as error:
         print(f"SCAN FAIL {error}")
         return 1
@@ -559,6 +581,7 @@ def main():
     for chain, (flops, latches, inverted) in sorted(chains.items()):
         print(f"trace chain {chain:2d}  length {len(flops):3d}  lock-up latches {len(latches):2d}  "
               f"inverting {'yes' if inverted else 'no'}")
+    print(f"trace unscanned by design: {unscanned['reset']} asynchronous-reset flops, {unscanned['spare']} spare flops")
     for problem in problems:
         print(f"trace problem: {problem}")
     if problems:

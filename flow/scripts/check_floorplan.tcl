@@ -223,18 +223,30 @@ proc scan_source {net} {
   return {}
 }
 
-# Plain flops without a reset would be left out of the chains.
-set scan_flops 0
+# Every flop is a scan flop on a chain, or unscanned by design: the
+# asynchronous set and reset flops of the reset synchronizers and forced-low
+# outputs, and the spare flops, which are known by their names alone. Any
+# other flop is off the chains, and a spare may not be a scan flop.
+set scan_flops  0
+set reset_flops 0
+set spare_flops 0
 set problems {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match "SDFH*" $master]} {
+  if {![regexp {^(DFF|SDF)} $master]} continue
+  set spare [string match spare_* [$inst getName]]
+  if {[string match "SDF*" $master]} {
+    if {$spare} { lappend problems "spare [$inst getName] is a scan flop" }
     incr scan_flops
     if {[scan_source [[$inst findITerm SE] getNet]] ne [list port scan_en]} {
       lappend problems "[$inst getName]/SE is not driven by scan_en"
     }
-  } elseif {[string match "DFFHQN*" $master] && "scan_clk" in [pin_sources [$inst findITerm CLK]]} {
-    lappend problems "[$inst getName] shifts on scan_clk but is no scan flop"
+  } elseif {$spare} {
+    incr spare_flops
+  } elseif {[string match "DFFASR*" $master]} {
+    incr reset_flops
+  } else {
+    lappend problems "[$inst getName] ($master) is on no chain"
   }
 }
 
@@ -285,7 +297,62 @@ for {set chain 0} {$chain < 16} {incr chain} {
 if {$on_chain != $scan_flops} { lappend problems "$on_chain of $scan_flops scan flops are on the chains" }
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 if {$spread > 2} { lappend problems "chain lengths differ by $spread" }
-verdict scan_chains $problems "(lengths $lengths, $latches lock-up latches)"
+verdict scan_chains $problems "(lengths $lengths, $latches lock-up latches;\
+  unscanned by design: $reset_flops asynchronous-reset flops, $spare_flops spare flops)"
+
+# ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# Every cluster holds the same cells as the first, all LVT and fixed, with
+# every input on its own tie net, which reaches nothing else, and every other
+# output open. Gates and the tie cell are dont_touch, the flops are not.
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_(\w+)$} [$inst getName] -> index role]} { dict set clusters $index $role $inst }
+}
+set problems {}
+if {![dict size $clusters]} { lappend problems "no spare cells" }
+set reference {}
+foreach index [lsort -integer [dict keys $clusters]] {
+  set members [dict get $clusters $index]
+  set kinds [lsort [lmap {role inst} $members {list $role [[$inst getMaster] getName]}]]
+  if {![llength $reference]} {
+    set reference $kinds
+    set reference_index $index
+  } elseif {$kinds ne $reference} {
+    lappend problems "cluster $index holds other cells than cluster $reference_index"
+  }
+  set low "NULL"
+  if {[dict exists $members tie] && [[dict get $members tie] getFirstOutput] ne "NULL"} {
+    set low [[[dict get $members tie] getFirstOutput] getNet]
+  }
+  if {$low eq "NULL"} { lappend problems "cluster $index has no tie net"; continue }
+  set tied 1
+  foreach {role inst} $members {
+    set name [$inst getName]
+    set cell [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $cell]} { lappend problems "$name is $cell, not LVT" }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend problems "$name is [$inst getPlacementStatus], not fixed" }
+    set flop [string match DFF* $cell]
+    if {$flop && [$inst isDoNotTouch]} { lappend problems "flop $name is dont_touch" }
+    if {!$flop && ![$inst isDoNotTouch]} { lappend problems "$name is not dont_touch" }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$mterm getIoType] eq "INPUT"} {
+        incr tied
+        if {[$iterm getNet] ne $low} { lappend problems "$name/[$mterm getName] is not on its tie net" }
+      } elseif {$role ne "tie" && [$iterm getNet] ne "NULL"} {
+        lappend problems "$name/[$mterm getName] is connected"
+      }
+    }
+  }
+  if {[llength [$low getITerms]] != $tied || [llength [$low getBTerms]]} {
+    lappend problems "tie net [$low getName] reaches other pins"
+  }
+}
+verdict spare_cells $problems "([dict size $clusters] clusters of [llength $reference] cells)"
 
 # ==============================================================================
 # Verdict
