@@ -304,24 +304,31 @@ verdict scan_chains $problems "(lengths $lengths, $latches lock-up latches;\
 # Spare cells
 # ==============================================================================
 
-# Every cluster holds the same cells as the first, all LVT and fixed, with
-# every input on its own tie net, which reaches nothing else, and every other
-# output open. Gates and the tie cell are dont_touch, the flops are not.
+# Every cluster holds the cells that most clusters hold, all LVT, fixed and
+# on the supplies, with every input on its own tie net, which reaches nothing
+# else, and every other output open. Gates and the tie cell are dont_touch,
+# the flops are not.
 set clusters [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_([0-9]+)_(\w+)$} [$inst getName] -> index role]} { dict set clusters $index $role $inst }
 }
 set problems {}
 if {![dict size $clusters]} { lappend problems "no spare cells" }
+set contents [dict create]
+set tally    [dict create]
+dict for {index members} $clusters {
+  set kinds [lsort [lmap {role inst} $members {list $role [[$inst getMaster] getName]}]]
+  dict set contents $index $kinds
+  dict incr tally $kinds
+}
 set reference {}
+dict for {kinds count} $tally {
+  if {![llength $reference] || $count > [dict get $tally $reference]} { set reference $kinds }
+}
 foreach index [lsort -integer [dict keys $clusters]] {
   set members [dict get $clusters $index]
-  set kinds [lsort [lmap {role inst} $members {list $role [[$inst getMaster] getName]}]]
-  if {![llength $reference]} {
-    set reference $kinds
-    set reference_index $index
-  } elseif {$kinds ne $reference} {
-    lappend problems "cluster $index holds other cells than cluster $reference_index"
+  if {[dict get $contents $index] ne $reference} {
+    lappend problems "cluster $index holds other cells than the other clusters"
   }
   set low "NULL"
   if {[dict exists $members tie] && [[dict get $members tie] getFirstOutput] ne "NULL"} {
@@ -339,6 +346,12 @@ foreach index [lsort -integer [dict keys $clusters]] {
     if {!$flop && ![$inst isDoNotTouch]} { lappend problems "$name is not dont_touch" }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne [$mterm getSigType]} {
+          lappend problems "$name/[$mterm getName] has no supply"
+        }
+        continue
+      }
       if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
       if {[$mterm getIoType] eq "INPUT"} {
         incr tied

@@ -221,9 +221,6 @@ proc find_site {target_x target_y} {
 }
 
 # The cluster's own tie cell holds every input low, clock pins included.
-# Gates and the tie cell are dont_touch. The flops are not, because a
-# dont_touch flop stops the tree builder (ODB-0370) and would refuse the
-# clock connection of a later change.
 set clusters {}
 proc create_cluster {x y} {
   global block row_spans row_members row_h clusters dbu cluster_w cluster_h
@@ -245,7 +242,6 @@ proc create_cluster {x y} {
         if {[$mterm getIoType] eq "INPUT"} { $iterm connect $low }
         if {$role eq "tie" && [$mterm getIoType] eq "OUTPUT"} { $iterm connect $low }
       }
-      if {![string match dff* $role]} { $inst setDoNotTouch 1 }
       incr cell_x $width
     }
     incr row_y $row_h
@@ -371,6 +367,21 @@ foreach cell $logic_cells {
 }
 if {$worst > $reach_limit} {
   utl::error FLW 92 [format "a logic cell is %.1f um from the nearest spare cluster" [expr {$worst / $dbu}]]
+}
+
+# ==============================================================================
+# Supplies and dont_touch
+# ==============================================================================
+
+# global_connect skips dont_touch cells (ODB-0383), so the spares take their
+# supplies before the gates and tie cells are made dont_touch. The flops are
+# not, because a dont_touch flop stops the tree builder (ODB-0370) and would
+# refuse the clock connection of a later change.
+global_connect
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match DFF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 
 # ==============================================================================
