@@ -35,7 +35,7 @@ Power at SS on the workload   165.3 mW
 ============================  ==================================================
 
 Sign-off passed on that database. The limits of the hand-off are listed in
-section 10.
+section 11.
 
 2 Hand-off views
 ================
@@ -453,7 +453,32 @@ The PLL stands at (266.112, 125.280) um and measures 24 x 20 um. A 5 um
 placement halo keeps the block's cells away from it, and its abstract blocks
 M1 to M6 over its area. Its ``VDDA`` and ``VSS`` pins are on M7.
 
-10 Limits of the hand-off
+10 Spare cells
+==============
+
+From release 1.1 the block carries 69 clusters of spare cells for metal-only
+changes, spread over the core so that every logic cell has one within about
+25 um (Jonquil-CCU specification, section 9.4). Each cluster holds LVT
+inverters and buffers of two strengths, two-input NAND, NOR, AND, OR and XOR
+gates, AOI and OAI gates, a plain D flop and a flop with asynchronous set and
+reset, with a TIELO cell of its own. The instances are named
+``spare_<n>_<role>`` and the tie nets ``spare_<n>_low``, and both hand-off
+netlists contain them. They are placed FIXED and take no part in the function,
+the timing or the scan chains.
+
+A metal-only change uses a spare by moving its inputs from the tie net to the
+nets of the change and joining its output to the load, while the cells and
+their places stay as they are. The clock pins of the spare flops are tied low
+like their other inputs. A change that takes a spare flop into use must
+connect its clock pin to a leaf of the clock tree of the domain that it serves
+(the debug tree or the APB tree), near the registers that it works with, and
+time the new paths in both modes. The spare flops are not scan flops, so a
+flop taken into use stays off the chains.
+
+The figures and views of sections 1 to 9 come from release 1.0, which has no
+spare cells.
+
+11 Limits of the hand-off
 =========================
 
 The figures and tables of this version come from the views of the signed-off

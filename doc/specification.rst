@@ -573,6 +573,70 @@ Every data port has a buffer at its pin, so the port sees one known load or
 driver. The clock inputs feed their muxes directly, and ``dbg_clk_out`` is
 driven from the clock tree.
 
+9.4 Spare cells
+---------------
+
+From release 1.1 the block carries clusters of unused cells, so that a later
+fix can be made by a change of the metal layers alone. The clusters are
+created in global placement, after the scan chains are stitched, and every
+spare is placed FIXED. A cluster contains the LVT cells listed below in four
+rows, 2.21 x 1.08 um in all.
+
+===========================  =====  ===========================================
+Cell                         Count  Kind
+===========================  =====  ===========================================
+``INVx2``, ``INVx4``         2, 1   inverters of two strengths
+``BUFx2``, ``BUFx4``         1, 1   buffers of two strengths
+``NAND2x1``, ``NOR2x1``      2, 2   two-input NAND and NOR
+``AND2x2``, ``OR2x2``        1, 1   two-input AND and OR
+``XOR2x2``                   1      two-input XOR
+``AOI21x1``, ``AOI22x1``     1, 1   AND-OR-invert
+``OAI21x1``, ``OAI22x1``     1, 1   OR-AND-invert
+``DFFHQNx1``                 1      plain D flop
+``DFFASRHQNx1``              1      flop with asynchronous set and reset, the
+                                    cell of the design's reset flops
+``TIELOx1``                  1      the cluster's own tie cell
+===========================  =====  ===========================================
+
+The tie cell holds every input of its cluster low, the clock pins included,
+and every other output is open. Cluster n has the instances
+``spare_<n>_<role>`` (``spare_12_nand2_0``, for example) and the tie net
+``spare_<n>_low``. The gates and the tie cell are dont_touch. The flops are
+not, because a dont_touch flop stops the clock tree builder and would refuse
+the clock connection of a later change. The spare flops are not scan flops
+and are on no chain, so the scan and floorplan checks list them as unscanned
+by design.
+
+The clusters sit on a grid of 10 x 5 tiles of about 29 um, whose corners lie
+within 20.5 um of their centres. Every tile that holds logic gets one cluster,
+and the rest of a budget of 2.5% of the standard-cell area is shared out
+among the tiles by the largest remainder of their logic area. A tile with
+several clusters cuts its logic into strips of equal area from west to east,
+with a cluster at the centroid of each strip. The cluster goes to the site
+near that point where the logic is thinnest, clear of the ends of the rows,
+the SRAM halos, the PLL keep-out, the lock filter fence, the clock channel
+between the SRAM rows and the other clusters. Any logic cell left beyond the
+reach given below gets a cluster beside it.
+
+For the count by band, the north band is the core above the SRAM rows, the
+south band the core below them, and the west band the core west of the rows
+between the two. Global placement stops unless every logic cell lies within
+25 um of a cluster centre, the north, west and south bands hold at least
+three clusters each, and the spares take 2 to 3% of the standard-cell area
+(every standard cell except the well taps, spares included). The third build
+in the run record of the spare cells gave the figures listed below at global
+placement.
+
+========================================  ========================================
+Item                                      Value
+========================================  ========================================
+clusters                                  69, 1,311 cells
+spare area                                159.0 um2, 2.50% of the standard cells
+utilization at global placement           50.28% with the spares, 49.90% without
+logic cell to the nearest cluster centre  22.9 um at most, 7.6 um on average
+clusters by band                          north 16, west 3, south 17, SRAM rows 33
+========================================  ========================================
+
 10 Clock tree
 =============
 
