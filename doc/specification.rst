@@ -853,7 +853,11 @@ parasitics with 5% OCV, and covers the testbench on RTL and netlists,
 equivalence, crossings, layout, power, static drop, DRC and LVS. The block is
 one level, so its timing is already flat.
 
-``make signoff`` builds the block from a clean checkout. After routing it runs
+``make signoff`` builds the block from a clean checkout. After detailed
+routing the ``route_cut`` stage routes again every net with a V1 cut nearer
+than 23 nm to a V1 cut inside a cell pin (the kit's V1.S.2 corner rule, which
+the technology LEF that the router reads gives as 18 nm), with a V1
+obstruction round the pin cuts and every other net held. It then runs
 the ECO stage, which repairs timing on the routed database, and it writes the
 views, runs the sign-off command on the ECO stage's output and then runs the
 project's own checks. Sign-off times each mode from its own constraint file,
