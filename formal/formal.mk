@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# formal.mk   Murphi model checks of the clock-stop sequencer
+# formal.mk   Murphi models of the sequencer and packer proofs
 # ----------------------------------------------------------------------------
 
 FORMAL_DIR  := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
@@ -88,10 +88,43 @@ define model_run
 endef
 
 # ============================================================================
+# Packer proofs
+# ============================================================================
+
+PROOF_DIR   := build/formal
+PROOF_LIMIT := 900
+
+# Line that each task's log must hold for a pass. Two tasks weaken one rule
+# and must fail on their own assertion.
+pack_mask_fill_proof_line            := engine_0 \(abc pdr\) returned PASS
+pack_mask_fill_reach_line            := reached cover statement
+pack_mask_fill_late_start_line       := failed assertion .* at pack_mask_fill.sv
+dump_mask_stream_proof_line          := engine_0 \(abc pdr\) returned PASS
+dump_mask_stream_reach_line          := reached cover statement
+dump_mask_stream_test_mode_free_line := failed assertion .* at dump_mask_stream.sv
+
+# $(1) sby file in formal/, $(2) task. A time-out or an undecided engine
+# ends with another status, so it fails.
+define proof_run
+	@name=$(1)_$(2); log=$(PROOF_DIR)/$$name.log; \
+	start=$$(date +%s); \
+	timeout $(PROOF_LIMIT) sby -f -d $(PROOF_DIR)/$$name $(FORMAL_DIR)/$(1).sby $(2) > $$log 2>&1; rc=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$rc -eq 124 ]; then \
+	  verdict="FAIL $$name: time-out after $(PROOF_LIMIT) s"; \
+	elif [ $$rc -eq 0 ] && grep -qE '$($(1)_$(2)_line)' $$log; then \
+	  verdict="PASS $$name: $$(grep -m 1 -oE '($($(1)_$(2)_line)).*' $$log) in $$seconds s"; \
+	else \
+	  verdict="FAIL $$name: $$(grep -m 1 -E 'DONE|ERROR' $$log)"; \
+	fi; \
+	echo "$$verdict" | tee -a $(PROOF_DIR)/summary
+endef
+
+# ============================================================================
 # Targets
 # ============================================================================
 
-.PHONY: model model-install
+.PHONY: model model-install proof
 
 model:
 	@command -v $(RUMUR) > /dev/null || { echo "FAIL model: $(RUMUR) is not installed, run make model-install"; exit 1; }
@@ -111,3 +144,19 @@ model:
 
 model-install:
 	command -v $(RUMUR) > /dev/null || { apt-get update && apt-get install -y rumur; }
+
+# The mutant copy of the packer is made in the build folder and never kept
+proof:
+	@command -v sby > /dev/null || { echo "FAIL proof: sby is not installed"; exit 1; }
+	@mkdir -p "$$(readlink -m $(PROOF_DIR))"
+	@rm -f $(PROOF_DIR)/summary
+	@sed -f $(FORMAL_DIR)/pack_mask_fill.sed rtl/ccu_pack.sv > $(PROOF_DIR)/ccu_pack_mutant.sv
+	@[ "$$(diff rtl/ccu_pack.sv $(PROOF_DIR)/ccu_pack_mutant.sv | grep -c '^>')" -eq 3 ] || \
+	  { echo "FAIL proof: the mask_fill mutation no longer applies to rtl/ccu_pack.sv"; exit 1; }
+	$(call proof_run,pack_mask_fill,proof)
+	$(call proof_run,pack_mask_fill,reach)
+	$(call proof_run,pack_mask_fill,late_start)
+	$(call proof_run,dump_mask_stream,proof)
+	$(call proof_run,dump_mask_stream,reach)
+	$(call proof_run,dump_mask_stream,test_mode_free)
+	@! grep -q '^FAIL' $(PROOF_DIR)/summary
