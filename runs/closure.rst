@@ -608,3 +608,58 @@ check passed. The run took 3 h 10 min on 8 threads.
 Closed by these runs: routing, drc, the SRAM clock offset, and the ECO stage
 as part of `make signoff`. Still open: one surviving mutant (mask_fill bit
 0, see the README).
+
+12 Surviving mutant
+===================
+
+The mutant check at 4730345 leaves one survivor in the recorded draw:
+
+.. code-block:: text
+
+   note: survivor 93 (control): rtl/ccu_pack.sv:182: u_dump.u_pack.mask_fill[0] inverted in 'mask_fill <= (mask_fill == 2'(MASKS_PER_WORD - 1)) ? 2'd0 : mask_fill + 2'd1;', in the logic of u_dump.u_pack.mask_fill (Yosys's $mux, pin A, bit 0 of 2)
+
+Pin A is the hold path of the packer's mask count, taken in every cycle with
+neither ``dump_start`` nor a mask. At 32 bytes the count only alternates
+between 0 and 1, so the mutant's count equals the design's count plus the
+parity of the hold cycles since the last ``dump_start``, and an output can
+differ only where a mask meets an odd parity. That parity is always even. The
+first mask of a dump reaches the packer five cycles after ``dump_start``
+(start delay, capture enable, slice pending, slice register and compressor
+stage 1), so exactly four hold cycles come before it, and every later mask
+follows a mask. The earlier reasoning left out those four hold cycles. With an
+odd start delay the mutant would be caught.
+
+``make proof`` settles this with two SymbiYosys proofs, which take about
+45 s and run outside CI. The table below gives the scope and result of each.
+
+====================  ========================================================  ================
+Proof                 Scope, assumptions and property                           Result
+====================  ========================================================  ================
+``pack_mask_fill``    ``ccu_pack`` against a copy with the mutation, made by    proved, abc pdr,
+                      ``sed`` in the build folder, both from zeros. Assumed:    18 s
+                      the first mask comes exactly five cycles after
+                      ``dump_start`` and every later mask follows a mask.
+                      Asserted: every output equal in every cycle
+``dump_mask_stream``  ``ccu_dump`` with the SRAM macros cut out, from reset.    proved, abc pdr,
+                      Assumed: ``test_mode`` changes only in reset              3 s
+                      (Jonquil-CCU interfaces, section 4.7) and
+                      ``dump_start`` comes only while ``dump_busy`` is low
+                      (section 4.4). Asserted: the mask rule above at the
+                      packer's inputs
+====================  ========================================================  ================
+
+Each proof has a cover task and a task with one rule weakened, which must
+fail. The covers reach a mask word write (step 7) and the masks of a second
+capture (step 14). With the first mask six cycles after ``dump_start`` the
+packer proof fails at step 7, where the design writes a mask word and the
+mutant does not, and the same weakened proof passes with the design in place
+of the mutant. With ``test_mode`` free the strobes stop in a dump and the
+stream proof fails at step 14. A copy of the RTL outside the repository that delays the
+unload's start by one cycle fails the stream proof at step 6.
+
+The mutant stays a survivor in sign-off's count (19 of 20 control mutants),
+because sign-off's own proof of it stopped at its frame bound (``No output
+failed in 7 frames``). The mask rule is not checked in the testbench, because
+sign-off's design check refuses a bench that binds to ``ccu_pack``
+(``bench/inside``) and its netlist and mutant runs hold no ``ccu_pack`` to
+bind to.
