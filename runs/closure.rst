@@ -655,7 +655,10 @@ packer proof fails at step 7, where the design writes a mask word and the
 mutant does not, and the same weakened proof passes with the design in place
 of the mutant. With ``test_mode`` free the strobes stop in a dump and the
 stream proof fails at step 14. A copy of the RTL outside the repository that delays the
-unload's start by one cycle fails the stream proof at step 6.
+unload's start by one cycle fails the stream proof at step 6. That copy
+passes the testbench's workload and capacity runs, but with the mutation
+added the workload run finds all 1,024 mask words different from the model's,
+so the even start delay is what hides the mutant.
 
 The mutant stays a survivor in sign-off's count (19 of 20 control mutants),
 because sign-off's own proof of it stopped at its frame bound (``No output
