@@ -41,6 +41,7 @@ ci:
 	$(MAKE) --no-print-directory early
 	checks/reset_xcheck.sh
 	DATABASE=$(FLOW_BUILD)/global_place.odb openroad -exit -no_init checks/vt_share.tcl
+	$(MAKE) --no-print-directory proof
 
 # ------------------------------------------------------------------------------
 # Sign-off and the project's own checks
