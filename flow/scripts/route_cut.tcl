@@ -149,44 +149,54 @@ if {![llength $crowded]} {
 # ==============================================================================
 
 # The router's own check runs on boxes 2 um wider than the nets routed
-# again, before and after. Boxes are merged while the merged box is no larger
-# than the two apart. On a database read back from disk the check finds
-# markers that sign-off does not: on the signed-off routing of 1.0 it found
-# 59 between nets and 485 on one net in these boxes, where sign-off's routing
-# and DRC checks passed. The stage therefore fails on a marker between nets
-# that names a net routed again and was not there before, and on more
-# markers on one net than before.
-proc check_boxes {boxes tag} {
-  global block build_dir
-  set single 0
-  set between {}
+# again, before and after, each time in a fresh session on the database as
+# written. The router keeps the design that its first command loaded: with
+# the check ahead of the route in this session, the route took every net
+# (515,019 um of wire in its first pass, against 4,653 um without the check). Boxes are merged while the merged box is no larger than the
+# two apart. On a database read back from disk the check finds markers that
+# sign-off does not: on the signed-off routing of 1.0 it found 59 between
+# nets and 485 on one net in these boxes, where sign-off's routing and DRC
+# checks passed. The stage therefore fails on a marker between nets that
+# names a net routed again and was not there before, and on more markers on
+# one net than before.
+proc check_boxes {database boxes tag} {
+  global build_dir
+  set script $build_dir/reports/5_route_cut_${tag}.tcl
+  set stream [open $script w]
+  puts $stream "read_db $database"
   set index 0
   foreach box $boxes {
-    set name route_cut_${tag}_$index
-    set file $build_dir/reports/5_$name.rpt
+    set file $build_dir/reports/5_route_cut_${tag}_$index.rpt
     file delete -force $file
-    drt::check_drc -box $box -output_file $file -marker_name $name
-    set category [$block findMarkerCategory $name]
-    if {$category eq "NULL"} { utl::error FLW 82 "route_cut: the router check wrote no markers for $box" }
-    set count [$category getMarkerCount]
-    if {$count} {
-      set stream [open $file]
-      set text [read $stream]
-      close $stream
-      set read 0
-      foreach {all type sources layer} [regexp -all -inline {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text] {
-        incr read
-        set nets [lsort -unique [regexp -all -inline {net:\S+} $sources]]
-        if {[llength $nets] > 1} {
-          lappend between [list $type $layer $nets]
-        } else {
-          incr single
-        }
-      }
-      if {$read != $count} { utl::error FLW 84 "route_cut: $file, $read of $count markers read" }
-    }
-    odb::dbMarkerCategory_destroy $category
+    puts $stream "drt::check_drc -box {$box} -output_file $file -marker_name check_$index"
+    puts $stream "puts \"route_cut_check: $index \[\[\[ord::get_db_block\] findMarkerCategory check_$index\] getMarkerCount\]\""
     incr index
+  }
+  close $stream
+  set log [exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script 2>@ stderr]
+
+  set single 0
+  set between {}
+  for {set index 0} {$index < [llength $boxes]} {incr index} {
+    if {![regexp "route_cut_check: $index (\\d+)" $log -> count]} {
+      utl::error FLW 82 "route_cut: the router check gave no count for box $index"
+    }
+    if {!$count} continue
+    set file $build_dir/reports/5_route_cut_${tag}_$index.rpt
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set read 0
+    foreach {all type sources layer} [regexp -all -inline {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text] {
+      incr read
+      set nets [lsort -unique [regexp -all -inline {net:\S+} $sources]]
+      if {[llength $nets] > 1} {
+        lappend between [list $type $layer $nets]
+      } else {
+        incr single
+      }
+    }
+    if {$read != $count} { utl::error FLW 84 "route_cut: $file, $read of $count markers read" }
   }
   return [list $single $between]
 }
@@ -226,7 +236,7 @@ while {$merged} {
   set boxes $out
 }
 
-lassign [check_boxes $boxes before] single_before between_before
+lassign [check_boxes $build_dir/5_route.odb $boxes before] single_before between_before
 utl::report "route_cut: router check before, [llength $between_before] markers between nets, $single_before on one net"
 
 # ==============================================================================
@@ -389,7 +399,8 @@ if {[llength $crowded]} {
   utl::error FLW 81 "route_cut: [llength $crowded] routed V1 cuts still nearer than $cut_rule nm to a pin cut"
 }
 
-lassign [check_boxes $boxes after] single_after between_after
+write_db $build_dir/5_route_cut_unchecked.odb
+lassign [check_boxes $build_dir/5_route_cut_unchecked.odb $boxes after] single_after between_after
 utl::report "route_cut: router check on [llength $boxes] boxes, [llength $between_after] markers between nets, $single_after on one net (before: [llength $between_before] and $single_before)"
 set rerouted_names [lmap name [dict keys $reroute] {string map {\\ {}} $name}]
 set new_markers {}
@@ -401,9 +412,9 @@ foreach marker $between_after {
 }
 foreach marker $new_markers { utl::report "route_cut: new marker $marker" }
 if {[llength $new_markers] || $single_after > $single_before} {
-  write_db $build_dir/5_route_cut_unchecked.odb
   utl::error FLW 83 "route_cut: new router markers beside the nets routed again"
 }
+file delete $build_dir/5_route_cut_unchecked.odb
 
 check_antennas -report_file $build_dir/reports/5_route_cut_antenna.rpt
 write_db $build_dir/5_route_cut.odb
