@@ -1,0 +1,87 @@
+.. ============================================================================
+.. release_1_0.rst   Release 1.0: V1 cut marker, rebuild and release check
+.. ============================================================================
+
+===========================
+Release 1.0 and its V1 cuts
+===========================
+
+1 Marker outside the sampled windows
+====================================
+
+Sign-off's DRC judges 90 of the die's 450 windows of 10 um in a run, and
+``--seed`` draws others. On the signed-off database of 4730345 (runs table,
+row 35) two further draws, each with its own ``--out``, failed on one rule:
+
+.. code-block:: text
+
+   signoff run signoff/jonquil_ccu.toml --only drc --seed 11 -j 3
+   FAIL  drc          3 of 4 items passed, 1724 s
+         fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1
+         instances, both with a 5 nm M2 end-cap : 23nm' at (124.78, 25.28) in
+         jonquil_ccu, (124.79, 25.28) in jonquil_ccu; stock blocks have none
+         note: the deck ran on 90 of the die's 450 windows; --seed draws others
+
+Seed 13 gave the same two markers. The two draws judged 140 different
+windows between them.
+
+2 Cause
+=======
+
+The markers are the two upper corners of one routed V1 cut, at x 124.776 to
+124.794 um and y 25.254 to 25.272 um, on net ``_36162_``. Directly above it,
+18 nm away, lies the V1 cut inside pin B of the cell ``_68552_``
+(``XNOR2x1_ASAP7_75t_SL``, flipped), whose pins A and B are drawn on M2 with
+their own V1 cuts. The router reached pin B on its M1 part through a via of
+its own instead of on its M2 shape. The technology LEF that the router reads
+gives V1 a spacing of 18 nm, so the router saw nothing wrong, while the kit's
+deck asks for 23 nm between two such cuts.
+
+The via is part of the routed wiring of the detailed-routing database, so
+detailed routing made it. The ECO stage of 4730345 only swapped the threshold
+voltage of five cells, which changes no wire, and the GDS writer streams the
+via as the database holds it.
+
+A query of the routed database (``flow/scripts/route_cut.tcl``) lists every
+V1 cut inside a cell pin, 32,742 in 72 masters (the scan flops, the reset
+flops, the clock gates, XNOR2, XOR2, NAND3x2 and NOR3x2 among them), and
+every routed V1 cut within 23 nm of one. On the routed database of 4730345 it
+found 99 routed cuts on 88 nets, most beside the SI and D pins of scan flops.
+The same pairs were found in the GDS with KLayout (99 routed V1 cuts within
+23 nm of a cell's own V1 cut). Only the one above fell in the windows of the
+draws, and the deck flags a pair only where both cuts have M2 ending just
+past them, so the other 98 are pairs of the same kind that no draw judged.
+
+3 Fix
+=====
+
+A new stage, ``route_cut``, runs between detailed routing and the finish
+stage. It reads the routed database, finds the crowded cuts as above, and
+routes their nets again. Every pin cut within 1 um of such a net gets a V1
+obstruction 5 nm wider than the cut, so that the router, which keeps its own
+cuts 18 nm from an obstruction, keeps them 23 nm from the pin cut. Every
+other net is held as special wiring, the access points are cleared so that
+pin access is computed again with the obstructions in place, and the router
+runs. Then the held nets get their wires and guides back, the obstructions
+are removed, and the stage fails if a routed cut is still nearer than 23 nm
+to a pin cut, or if the router's own check finds a new marker beside the
+nets routed again.
+
+On a copy of the routed database of 4730345 the router converged as below
+(35 minutes on 8 threads, 18 GB), and the query then found no crowded cut.
+
+=========  ==========
+Pass       Violations
+=========  ==========
+0          1,206
+1          126
+2          42
+3          0
+=========  ==========
+
+The router's check reads markers that sign-off does not on a database read
+back from disk: on the signed-off routing of 1.0 it found 59 markers between
+nets and 485 on one net in the 35 boxes round the 88 nets, where sign-off's
+routing and DRC checks had passed. The stage therefore compares with the
+same boxes before the route and fails on a new marker between nets that
+names a net routed again, or on more markers on one net than before.
