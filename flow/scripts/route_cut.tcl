@@ -269,13 +269,13 @@ dict for {name net} $reroute {
 utl::report "route_cut: [dict size $reroute] nets routed again, [llength $keep_out] V1 obstructions"
 
 # ==============================================================================
-# Held nets
+# Route
 # ==============================================================================
 
-# Every other net is held as special wiring while the router runs, so that
-# the router routes only the nets above and leaves the rest as they are. A
-# held net's own wire is detached meanwhile, since the router clears the
-# wires of every net when it writes back.
+# The nets of a round are routed with every other net held as special wiring,
+# so that the router routes only them and leaves the rest as they are. A held
+# net's own wire is detached meanwhile, since the router clears the wires of
+# every net when it writes back, and its guides are kept aside.
 proc wire_shapes {net} {
   global path_itr wire_path path_shape
   set shapes {}
@@ -293,128 +293,150 @@ proc wire_shapes {net} {
   return $shapes
 }
 
-set held [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $reroute [$net getName]]} continue
-  set special_wire [odb::dbSWire_create $net ROUTED]
-  foreach shape [wire_shapes $net] {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape kind via x y
-      odb::dbSBox_create $special_wire $via $x $y IOWIRE
-    } else {
-      lassign $shape kind layer x1 y1 x2 y2
-      odb::dbSBox_create $special_wire $layer $x1 $y1 $x2 $y2 IOWIRE
-    }
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-      [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]]
-  }
-  $net clearGuides
-  $net setSpecial
-  set wire [$net getWire]
-  $wire detach
-  dict set held [$net getName] [list $net $wire $guides]
-}
-utl::report "route_cut: [dict size $held] nets held"
-
 # A net routed again gets one guide box over its pins, one global-route cell
 # (GCELLGRID STEP 570 in the router log) wider on each side, on M1 to M6, in
 # place of its old guides. The old guides follow the old wire and need not
-# hold every pin access that the obstructions leave.
-set step 570
-set die  [$block getDieArea]
-dict for {name net} $reroute {
-  odb::dbWire_destroy [$net getWire]
-  set box [$net getTermBBox]
-  set x1 [expr {max([$die xMin], ([$box xMin] / $step - 1) * $step)}]
-  set y1 [expr {max([$die yMin], ([$box yMin] / $step - 1) * $step)}]
-  set x2 [expr {min([$die xMax], ([$box xMax] / $step + 2) * $step)}]
-  set y2 [expr {min([$die yMax], ([$box yMax] / $step + 2) * $step)}]
-  $net clearGuides
-  for {set level 1} {$level <= 6} {incr level} {
-    set layer [$tech findLayer M$level]
-    set above [$tech findLayer M[expr {$level + 1}]]
-    if {$level > 1} { odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0 }
-    if {$level < 6} { odb::dbGuide_create $net $layer $above [odb::new_Rect $x1 $y1 $x2 $y2] 0 }
+# hold every pin access that the obstructions leave. The access points of the
+# route before would put the same vias back, so pin access is computed again.
+proc route_nets {names round} {
+  global block tech build_dir
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $names} continue
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $net] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        odb::dbSBox_create $special_wire $via $x $y IOWIRE
+      } else {
+        lassign $shape kind layer x1 y1 x2 y2
+        odb::dbSBox_create $special_wire $layer $x1 $y1 $x2 $y2 IOWIRE
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]]
+    }
+    $net clearGuides
+    $net setSpecial
+    set wire [$net getWire]
+    $wire detach
+    dict set held [$net getName] [list $net $wire $guides]
   }
-}
+  utl::report "route_cut: round $round routes [llength $names] nets, [dict size $held] nets held"
 
-# ==============================================================================
-# Route
-# ==============================================================================
+  set step 570
+  set die  [$block getDieArea]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set box [$net getTermBBox]
+    set x1 [expr {max([$die xMin], ([$box xMin] / $step - 1) * $step)}]
+    set y1 [expr {max([$die yMin], ([$box yMin] / $step - 1) * $step)}]
+    set x2 [expr {min([$die xMax], ([$box xMax] / $step + 2) * $step)}]
+    set y2 [expr {min([$die yMax], ([$box yMax] / $step + 2) * $step)}]
+    $net clearGuides
+    for {set level 1} {$level <= 6} {incr level} {
+      set layer [$tech findLayer M$level]
+      set above [$tech findLayer M[expr {$level + 1}]]
+      if {$level > 1} { odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0 }
+      if {$level < 6} { odb::dbGuide_create $net $layer $above [odb::new_Rect $x1 $y1 $x2 $y2] 0 }
+    }
+  }
 
-# Access points stored by the first route would put the same vias back, so
-# pin access is computed again with the obstructions in place.
-set last_pattern -1
-foreach inst [$block getInsts] {
-  set last_pattern [expr {max($last_pattern, [$inst getPinAccessIdx])}]
-  $inst setPinAccessIdx -1
-}
-foreach lib [[$block getDb] getLibs] {
-  foreach master [$lib getMasters] {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for {set pattern 0} {$pattern <= $last_pattern} {incr pattern} { $mpin clearPinAccess $pattern }
+  set last_pattern -1
+  foreach inst [$block getInsts] {
+    set last_pattern [expr {max($last_pattern, [$inst getPinAccessIdx])}]
+    $inst setPinAccessIdx -1
+  }
+  foreach lib [[$block getDb] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          for {set pattern 0} {$pattern <= $last_pattern} {incr pattern} { $mpin clearPinAccess $pattern }
+        }
       }
     }
   }
-}
-foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
+  foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
 
-set_thread_count 8
-detailed_route -output_drc $build_dir/reports/5_route_cut_drc.rpt -verbose 1
-set_thread_count $::env(NUM_CORES)
+  set_thread_count 8
+  detailed_route -output_drc $build_dir/reports/5_route_cut_drc_$round.rpt -verbose 1
+  set_thread_count $::env(NUM_CORES)
 
-# ==============================================================================
-# Held nets back, obstructions out
-# ==============================================================================
-
-dict for {name entry} $held {
-  lassign $entry net wire guides
-  foreach special_wire [$net getSWires] { odb::dbSWire_destroy $special_wire }
-  $net clearSpecial
-  $wire attach $net
-  foreach guide $guides { odb::dbGuide_create $net {*}$guide }
-}
-foreach obstruction $keep_out { odb::dbObstruction_destroy $obstruction }
-
-# ==============================================================================
-# Checks
-# ==============================================================================
-
-dict for {name net} $reroute {
-  if {[$net getWire] eq "NULL"} { utl::error FLW 80 "route_cut: $name has no wire after routing" }
+  dict for {name entry} $held {
+    lassign $entry net wire guides
+    foreach special_wire [$net getSWires] { odb::dbSWire_destroy $special_wire }
+    $net clearSpecial
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] $congested
+    }
+  }
+  foreach name $names {
+    if {[[$block findNet $name] getWire] eq "NULL"} { utl::error FLW 80 "route_cut: $name has no wire after round $round" }
+  }
 }
 
-set crowded [crowded_cuts]
-if {[llength $crowded]} {
+# ==============================================================================
+# Rounds
+# ==============================================================================
+
+# The router sees held nets as special wiring, to which it does not apply
+# every end-of-line and corner rule, so a round can leave markers between a
+# net routed again and a held one that only show once both are plain nets
+# again (three pairs on 1.0). After each round the database is written and
+# checked in a fresh session. The two nets of every new marker are routed
+# again together in the next round, at most three rounds. Markers on one net
+# alone may not grow.
+set routed [dict keys $reroute]
+set round_names $routed
+for {set round 1} {1} {incr round} {
+  route_nets $round_names $round
+
+  set crowded [crowded_cuts]
   foreach item $crowded {
     lassign $item name pin_cut cut
-    utl::report [format "route_cut: %s still at (%.3f %.3f), pin cut of %s" $name \
+    puts [format "route_cut: %s still at (%.3f %.3f), pin cut of %s" $name \
       [expr {[lindex $cut 0] / 1000.0}] [expr {[lindex $cut 1] / 1000.0}] [lindex $pin_cut 4]]
   }
-  utl::error FLW 81 "route_cut: [llength $crowded] routed V1 cuts still nearer than $cut_rule nm to a pin cut"
-}
 
-write_db $build_dir/5_route_cut_unchecked.odb
-lassign [check_boxes $build_dir/5_route_cut_unchecked.odb $boxes after] single_after between_after
-utl::report "route_cut: router check on [llength $boxes] boxes, [llength $between_after] markers between nets, $single_after on one net (before: [llength $between_before] and $single_before)"
-set rerouted_names [lmap name [dict keys $reroute] {string map {\\ {}} $name}]
-set new_markers {}
-foreach marker $between_after {
-  if {$marker in $between_before} continue
-  foreach source [lindex $marker 2] {
-    if {[string map {\\ {}} [string range $source 4 end]] in $rerouted_names} { lappend new_markers $marker; break }
+  write_db $build_dir/5_route_cut_unchecked.odb
+  lassign [check_boxes $build_dir/5_route_cut_unchecked.odb $boxes after_$round] single_after between_after
+  set routed_names [lmap name $routed {string map {\\ {}} $name}]
+  set new_markers {}
+  foreach marker $between_after {
+    if {$marker in $between_before} continue
+    foreach source [lindex $marker 2] {
+      if {[string map {\\ {}} [string range $source 4 end]] in $routed_names} { lappend new_markers $marker; break }
+    }
   }
-}
-foreach marker $new_markers { utl::report "route_cut: new marker $marker" }
-if {[llength $new_markers] || $single_after > $single_before} {
-  utl::error FLW 83 "route_cut: new router markers beside the nets routed again"
+  utl::report "route_cut: round $round, [llength $crowded] crowded cuts, [llength $between_after] markers between nets, $single_after on one net (before: [llength $between_before] and $single_before), [llength $new_markers] new"
+  foreach marker $new_markers { puts "route_cut: new marker $marker" }
+
+  if {$single_after > $single_before} {
+    utl::error FLW 86 "route_cut: more router markers on one net than before"
+  }
+  if {![llength $crowded] && ![llength $new_markers]} break
+  if {$round == 3} {
+    utl::error FLW 83 "route_cut: crowded cuts or new router markers left after three rounds"
+  }
+
+  set round_names [lsort -unique [concat [lmap item $crowded {lindex $item 0}] \
+    {*}[lmap marker $new_markers {lmap source [lindex $marker 2] {string range $source 4 end}}]]]
+  set round_names [lmap name $round_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { utl::error FLW 85 "route_cut: router check names unknown net $name" }
+    $net getName
+  }]
+  set routed [lsort -unique [concat $routed $round_names]]
 }
 file delete $build_dir/5_route_cut_unchecked.odb
+foreach obstruction $keep_out { odb::dbObstruction_destroy $obstruction }
 
 check_antennas -report_file $build_dir/reports/5_route_cut_antenna.rpt
 write_db $build_dir/5_route_cut.odb
