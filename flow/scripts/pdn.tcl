@@ -16,7 +16,21 @@ proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsP
 add_global_connection -net VDD  -inst_pattern {.*}      -pin_pattern {^VDD$}  -power
 add_global_connection -net VSS  -inst_pattern {.*}      -pin_pattern {^VSS$}  -ground
 add_global_connection -net VDDA -inst_pattern {^u_pll$} -pin_pattern {^VDDA$} -power
+
+# The revision tie cells are dont_touch from the floorplan on, and
+# global_connect skips such cells (ODB-0383), which left their supply pins
+# open. They are released for the connection and held again after it.
+set revision_cells [get_cells -hierarchical *g_revision*u_bit.u_*]
+unset_dont_touch $revision_cells
 global_connect
+set_dont_touch $revision_cells
+foreach cell $revision_cells {
+  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 90 "[get_full_name $cell] has its [[$iterm getMTerm] getName] pin open"
+    }
+  }
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ==============================================================================
