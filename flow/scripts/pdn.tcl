@@ -27,7 +27,7 @@ set_dont_touch $revision_cells
 foreach cell $revision_cells {
   foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      utl::error FLW 95 "[get_full_name $cell] has its [[$iterm getMTerm] getName] pin open"
+      utl::error FLW 8 "[get_full_name $cell] has its [[$iterm getMTerm] getName] pin open"
     }
   }
 }
