@@ -332,3 +332,83 @@ interfaces document.
        ``shift`` mode. Sign-off still reads the two mode files.
      - ``sign-off: slack`` in the ``shift`` mode, not yet run with the merged
        file. Open.
+
+3 Review of releases 1.1 and 1.2
+================================
+
+The plan for the spare cells, the revision field and the metal-only change
+of release 1.2 (Jonquil-CCU specification, sections 4.5, 9.4 and 15) was
+checked in the same way against the requirements and the 1.0 design. The
+rows below are the cases that failed under that plan as first written. The
+``RELEASE_DONE`` flag and the metal-only change itself belong to release
+1.2, which is not yet implemented, so the rows that rest on them are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 8 28 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - ``RELEASE_DONE`` kept in a spare flop without a reset stayed 1
+       through ``ccu_rst_n``, while the root gate was closed and no debug
+       edge came. Interrupt cause 5 and ``irq`` stayed high, and firmware
+       could not clear the flag, since every debug access ends with
+       ``PSLVERR`` until ``DBG_UP``. Power-up and scan shift left it random.
+     - high
+     - The flag is a debug-domain register reset by ``ccu_rst_n``, and cause
+       5 takes the path of causes 0 to 4. Every spare cluster holds a flop
+       with asynchronous set and reset.
+     - Release 1.1: every one of the 69 clusters holds a
+       ``DFFASRHQNx1_ASAP7_75t_L`` (record Spare cells). The bench tests of
+       the flag belong to release 1.2, not yet implemented. Open.
+   * - 26
+     - The metal-only change was checked against a base rebuilt with other
+       settings. Global placement depends on the thread count, and the ECO
+       stage took parasitics from a sign-off folder outside the build, so a
+       rebuilt base could differ from the released one while ``frozen``
+       still passed against it.
+     - high
+     - The flow's stages run at a thread count of 8 that the command line
+       cannot change, and the thread count is a key of every stage's digest.
+       The ECO stage reads the finish stage's parasitics only. The release
+       commits a text fingerprint of every instance's master, place and
+       orientation, and ``make check_fingerprint`` compares a rebuilt base
+       with it.
+     - ``flow: check_fingerprint``, which fails on a copy with one cell moved
+       by one site (record Base fingerprint).
+   * - 27
+     - Spare scan flops failed the project's scan checks, which require every
+       ``SDFH`` on a chain with its enable from ``scan_en``, and spares made
+       before stitching would have been stitched.
+     - medium
+     - Spares are made after the chains are stitched, from plain and
+       asynchronous-reset flops, and the scan and floorplan checks list
+       ``spare_*`` as unscanned by design while still failing on any other
+       flop off a chain.
+     - ``flow: check_floorplan`` (in CI) and ``check: scan_shift.sh``, each
+       seen to fail on a copy with one scan flop off its chain and on a spare
+       flop renamed (record Spare cells).
+   * - 28
+     - The claim that every older test passes on 1.2 was false: the tests
+       that read ``ID``, write all ones to ``IRQ_ENABLE`` or read
+       ``DUMP_STATUS`` after a release expect the 1.1 values.
+     - medium
+     - Older tests pass with only the expectations of ``ID``,
+       ``IRQ_ENABLE[5]``, ``IRQ_STATUS[5]`` and ``DUMP_STATUS[3]`` updated.
+       The testbench and the reference model take ``ID`` from one place (the
+       model).
+     - ``bench: registers`` reads ``ID`` from the model and fails when
+       ``ID[7:0]`` changes in the RTL alone (record Revision field). The
+       1.2 expectations are not yet written. Open.
+   * - 29
+     - dont_touch spare flops stop the clock tree builder (ODB-0370) and would
+       refuse the clock connection of the 1.2 change.
+     - medium
+     - Spare gates and tie cells are dont_touch. Spare flops are placed FIXED
+       only.
+     - ``flow: cts`` of release 1.1 completed with the 138 spare flops in
+       place. The 1.2 clock connection is not yet made. Partly covered.
