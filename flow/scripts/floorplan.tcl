@@ -274,9 +274,22 @@ foreach index [lsort -integer [dict keys $revision_pairs]] {
   set low   [dict get $revision_pairs $index low]
   set width [um [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]]
   set pin   [[lindex [[$block findBTerm "apb_prdata\[$index\]"] getBPins] 0] getBBox]
-  set row   [expr {int(([um [$pin yMin]] - $core_y0) / 0.27)}]
-  set y     [expr {$core_y0 + $row * 0.27}]
   set x     [expr {$core_x0 + [snap $revision_inset 0.054]}]
+
+  # The row that holds the pin's height gives both the y and the orientation.
+  # Reckoned from the core origin, the first 1.1 build placed five pairs in
+  # MX on R0 rows, and the power grid check found their VDD pins off the
+  # rail (PSM-0039).
+  set pair_row NULL
+  foreach site_row [$block getRows] {
+    set box [$site_row getBBox]
+    if {[$box yMin] <= [$pin yMin] && [$pin yMin] < [$box yMax] && [um [$box xMin]] <= $x && [um [$box xMax]] >= $x + $width} {
+      set pair_row $site_row
+    }
+  }
+  if {$pair_row eq "NULL"} { utl::error FLW 9 "no row beside apb_prdata\[$index\] for its revision cells" }
+  set y      [um [[$pair_row getBBox] yMin]]
+  set orient [$pair_row getOrient]
 
   # Step east past taps and endcaps to the first free pair of sites
   while {[llength [lsearch -all -inline -not -exact [lmap box $placed_boxes {
@@ -285,13 +298,6 @@ foreach index [lsort -integer [dict keys $revision_pairs]] {
     set x [expr {$x + 0.054}]
   }
 
-  set orient R0
-  foreach site_row [$block getRows] {
-    set box [$site_row getBBox]
-    if {abs([um [$box yMin]] - $y) < 0.001 && [um [$box xMin]] <= $x && [um [$box xMax]] >= $x + $width} {
-      set orient [$site_row getOrient]
-    }
-  }
   place_inst -name [$high getName] -origin [list $x $y] -orientation $orient -status FIRM
   place_inst -name [$low getName] -origin [list [expr {$x + [um [[$high getMaster] getWidth]]}] $y] \
     -orientation $orient -status FIRM
