@@ -277,9 +277,8 @@ foreach index [lsort -integer [dict keys $revision_pairs]] {
   set x     [expr {$core_x0 + [snap $revision_inset 0.054]}]
 
   # The row that holds the pin's height gives both the y and the orientation.
-  # Reckoned from the core origin, the first 1.1 build placed five pairs in
-  # MX on R0 rows, and the power grid check found their VDD pins off the
-  # rail (PSM-0039).
+  # The first 1.1 build found five pairs with their VDD pins off the rail
+  # (PSM-0039).
   set pair_row NULL
   foreach site_row [$block getRows] {
     set box [$site_row getBBox]
@@ -298,9 +297,15 @@ foreach index [lsort -integer [dict keys $revision_pairs]] {
     set x [expr {$x + 0.054}]
   }
 
-  place_inst -name [$high getName] -origin [list $x $y] -orientation $orient -status FIRM
-  place_inst -name [$low getName] -origin [list [expr {$x + [um [[$high getMaster] getWidth]]}] $y] \
-    -orientation $orient -status FIRM
+  # place_inst takes its origin before the flip, which put a pair on an MX
+  # row one row too high, so the pair is placed by its outline instead.
+  set left [expr {round($x * $dbu)}]
+  foreach inst [list $high $low] {
+    $inst setOrient $orient
+    $inst setLocation $left [[$pair_row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    set left [expr {$left + [[$inst getMaster] getWidth]}]
+  }
   lappend placed_boxes [$high getBBox] [$low getBBox]
 }
 utl::report "floorplan: [dict size $revision_pairs] revision tie pairs fixed beside the apb_prdata pins"
