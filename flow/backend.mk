@@ -44,12 +44,18 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route_detail.digest
 	$(call BACKEND_OPENROAD,route_detail,5_route)
 
 # Nets whose V1 cuts the router put nearer to a pin's own cut than the kit's
-# rule allows are routed again, with the rest of the wiring held.
+# rule allows are routed again, with the rest of the wiring held. Each round
+# runs in a session of its own, until a round writes the stage's database.
 $(FLOW_BUILD)/route_cut.digest: $(FLOW_BUILD)/5_route.odb FLOW_FORCE
 	$(call flow_digest,$< $(FLOW_COMMON) $(FLOW_SCRIPTS)/route_cut.tcl,$(FLOW_KEYS))
 
 $(FLOW_BUILD)/5_route_cut.odb: $(FLOW_BUILD)/route_cut.digest
-	$(call BACKEND_OPENROAD,route_cut,5_route_cut)
+	rm -f $@ $(FLOW_BUILD)/5_route_cut_state.tcl
+	for round in 1 2 3; do \
+	  ROUTE_CUT_ROUND=$$round $(call BACKEND_OPENROAD,route_cut,5_route_cut_$$round) || exit 1; \
+	  if [ -f $@ ]; then exit 0; fi; \
+	done; \
+	echo "route_cut: no database after three rounds"; exit 1
 
 # ==============================================================================
 # Fill, final database and GDS

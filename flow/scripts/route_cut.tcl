@@ -4,7 +4,18 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
-load_design 5_route
+
+# Each round of the stage runs in a session of its own (see Rounds below).
+# The first reads the routed database, a later one the database of the round
+# before with the state that the round before left.
+set round [expr {[info exists ::env(ROUTE_CUT_ROUND)] ? $::env(ROUTE_CUT_ROUND) : 1}]
+set state_file $build_dir/5_route_cut_state.tcl
+if {$round == 1} {
+  load_design 5_route
+} else {
+  load_design 5_route_cut_unchecked
+  source $state_file
+}
 source $::env(FASTROUTE_TCL)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -130,20 +141,6 @@ proc crowded_cuts {} {
   return $found
 }
 
-set crowded [crowded_cuts]
-utl::report "route_cut: [llength $crowded] routed V1 cuts nearer than $cut_rule nm to a pin cut"
-foreach item $crowded {
-  lassign $item name pin_cut cut
-  utl::report [format "route_cut: %s at (%.3f %.3f), pin cut of %s" $name \
-    [expr {[lindex $cut 0] / 1000.0}] [expr {[lindex $cut 1] / 1000.0}] [lindex $pin_cut 4]]
-}
-
-if {![llength $crowded]} {
-  write_db $build_dir/5_route_cut.odb
-  file copy -force $::env(SDC_FILE) $build_dir/5_route_cut.sdc
-  exit 0
-}
-
 # ==============================================================================
 # Router check boxes
 # ==============================================================================
@@ -201,43 +198,61 @@ proc check_boxes {database boxes tag} {
   return [list $single $between]
 }
 
-set reroute [dict create]
-foreach item $crowded {
-  set name [lindex $item 0]
-  dict set reroute $name [$block findNet $name]
-}
-
-set boxes {}
-dict for {name net} $reroute {
-  set box [$net getTermBBox]
-  lappend boxes [list [expr {[$box xMin] - 2000}] [expr {[$box yMin] - 2000}] \
-    [expr {[$box xMax] + 2000}] [expr {[$box yMax] + 2000}]]
-}
-set merged 1
-while {$merged} {
-  set merged 0
-  set out {}
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    set joined 0
-    for {set i 0} {$i < [llength $out]} {incr i} {
-      lassign [lindex $out $i] u1 v1 u2 v2
-      set union [expr {(double(max($x2, $u2)) - min($x1, $u1)) * (double(max($y2, $v2)) - min($y1, $v1))}]
-      set apart [expr {(double($x2) - $x1) * ($y2 - $y1) + (double($u2) - $u1) * ($v2 - $v1)}]
-      if {$union <= $apart} {
-        lset out $i [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
-        set joined 1
-        set merged 1
-        break
-      }
-    }
-    if {!$joined} { lappend out $box }
+if {$round == 1} {
+  set crowded [crowded_cuts]
+  utl::report "route_cut: [llength $crowded] routed V1 cuts nearer than $cut_rule nm to a pin cut"
+  foreach item $crowded {
+    lassign $item name pin_cut cut
+    utl::report [format "route_cut: %s at (%.3f %.3f), pin cut of %s" $name \
+      [expr {[lindex $cut 0] / 1000.0}] [expr {[lindex $cut 1] / 1000.0}] [lindex $pin_cut 4]]
   }
-  set boxes $out
-}
 
-lassign [check_boxes $build_dir/5_route.odb $boxes before] single_before between_before
-utl::report "route_cut: router check before, [llength $between_before] markers between nets, $single_before on one net"
+  if {![llength $crowded]} {
+    write_db $build_dir/5_route_cut.odb
+    file copy -force $::env(SDC_FILE) $build_dir/5_route_cut.sdc
+    exit 0
+  }
+
+  set reroute [dict create]
+  foreach item $crowded {
+    set name [lindex $item 0]
+    dict set reroute $name [$block findNet $name]
+  }
+
+  set boxes {}
+  dict for {name net} $reroute {
+    set box [$net getTermBBox]
+    lappend boxes [list [expr {[$box xMin] - 2000}] [expr {[$box yMin] - 2000}] \
+      [expr {[$box xMax] + 2000}] [expr {[$box yMax] + 2000}]]
+  }
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set joined 0
+      for {set i 0} {$i < [llength $out]} {incr i} {
+        lassign [lindex $out $i] u1 v1 u2 v2
+        set union [expr {(double(max($x2, $u2)) - min($x1, $u1)) * (double(max($y2, $v2)) - min($y1, $v1))}]
+        set apart [expr {(double($x2) - $x1) * ($y2 - $y1) + (double($u2) - $u1) * ($v2 - $v1)}]
+        if {$union <= $apart} {
+          lset out $i [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} { lappend out $box }
+    }
+    set boxes $out
+  }
+
+  lassign [check_boxes $build_dir/5_route.odb $boxes before] single_before between_before
+  utl::report "route_cut: router check before, [llength $between_before] markers between nets, $single_before on one net"
+  set round_names [dict keys $reroute]
+  set routed $round_names
+}
 
 # ==============================================================================
 # Keep-out on V1 beside the pin cuts
@@ -246,12 +261,12 @@ utl::report "route_cut: router check before, [llength $between_before] markers b
 # Every pin cut within 1 um of a net that is routed again gets a V1
 # obstruction 5 nm wider than the cut, so the router keeps its own cuts
 # 18 nm from the obstruction and 23 nm from the pin cut. The obstructions
-# are removed before the database is written.
+# are removed before the round's database is written.
 set margin [expr {$cut_rule - 18}]
 set keep_out {}
 set covered [dict create]
-dict for {name net} $reroute {
-  set box [$net getTermBBox]
+foreach name $round_names {
+  set box [[$block findNet $name] getTermBBox]
   set x1 [expr {[$box xMin] - 1000}]; set y1 [expr {[$box yMin] - 1000}]
   set x2 [expr {[$box xMax] + 1000}]; set y2 [expr {[$box yMax] + 1000}]
   for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
@@ -266,7 +281,7 @@ dict for {name net} $reroute {
     }
   }
 }
-utl::report "route_cut: [dict size $reroute] nets routed again, [llength $keep_out] V1 obstructions"
+utl::report "route_cut: round $round, [llength $round_names] nets to route, [llength $keep_out] V1 obstructions"
 
 # ==============================================================================
 # Route
@@ -382,62 +397,69 @@ proc route_nets {names round} {
 }
 
 # ==============================================================================
-# Rounds
+# Round
 # ==============================================================================
 
 # The router sees held nets as special wiring, to which it does not apply
 # every end-of-line and corner rule, so a round can leave markers between a
 # net routed again and a held one that only show once both are plain nets
 # again (three pairs on 1.0). After each round the database is written and
-# checked in a fresh session. The two nets of every new marker are routed
-# again together in the next round, at most three rounds. Markers on one net
-# alone may not grow.
-set routed [dict keys $reroute]
-set round_names $routed
-for {set round 1} {1} {incr round} {
-  route_nets $round_names $round
+# checked in a fresh session, and the two nets of every new marker are routed
+# again together in the next round, at most three rounds. A round runs in a
+# session of its own, because the router keeps the design that its first
+# command loaded: a second route in one session stopped with DRT-0218 on the
+# nets that the first had held. Markers on one net alone may not grow.
+route_nets $round_names $round
+foreach obstruction $keep_out { odb::dbObstruction_destroy $obstruction }
 
-  set crowded [crowded_cuts]
-  foreach item $crowded {
-    lassign $item name pin_cut cut
-    puts [format "route_cut: %s still at (%.3f %.3f), pin cut of %s" $name \
-      [expr {[lindex $cut 0] / 1000.0}] [expr {[lindex $cut 1] / 1000.0}] [lindex $pin_cut 4]]
-  }
+set crowded [crowded_cuts]
+foreach item $crowded {
+  lassign $item name pin_cut cut
+  puts [format "route_cut: %s still at (%.3f %.3f), pin cut of %s" $name \
+    [expr {[lindex $cut 0] / 1000.0}] [expr {[lindex $cut 1] / 1000.0}] [lindex $pin_cut 4]]
+}
 
-  write_db $build_dir/5_route_cut_unchecked.odb
-  lassign [check_boxes $build_dir/5_route_cut_unchecked.odb $boxes after_$round] single_after between_after
-  set routed_names [lmap name $routed {string map {\\ {}} $name}]
-  set new_markers {}
-  foreach marker $between_after {
-    if {$marker in $between_before} continue
-    foreach source [lindex $marker 2] {
-      if {[string map {\\ {}} [string range $source 4 end]] in $routed_names} { lappend new_markers $marker; break }
-    }
+write_db $build_dir/5_route_cut_unchecked.odb
+lassign [check_boxes $build_dir/5_route_cut_unchecked.odb $boxes after_$round] single_after between_after
+set routed_names [lmap name $routed {string map {\\ {}} $name}]
+set new_markers {}
+foreach marker $between_after {
+  if {$marker in $between_before} continue
+  foreach source [lindex $marker 2] {
+    if {[string map {\\ {}} [string range $source 4 end]] in $routed_names} { lappend new_markers $marker; break }
   }
-  utl::report "route_cut: round $round, [llength $crowded] crowded cuts, [llength $between_after] markers between nets, $single_after on one net (before: [llength $between_before] and $single_before), [llength $new_markers] new"
-  foreach marker $new_markers { puts "route_cut: new marker $marker" }
+}
+utl::report "route_cut: round $round, [llength $crowded] crowded cuts, [llength $between_after] markers between nets, $single_after on one net (before: [llength $between_before] and $single_before), [llength $new_markers] new"
+foreach marker $new_markers { puts "route_cut: new marker $marker" }
 
-  if {$single_after > $single_before} {
-    utl::error FLW 86 "route_cut: more router markers on one net than before"
-  }
-  if {![llength $crowded] && ![llength $new_markers]} break
+if {$single_after > $single_before} {
+  utl::error FLW 86 "route_cut: more router markers on one net than before"
+}
+
+if {[llength $crowded] || [llength $new_markers]} {
   if {$round == 3} {
     utl::error FLW 83 "route_cut: crowded cuts or new router markers left after three rounds"
   }
-
-  set round_names [lsort -unique [concat [lmap item $crowded {lindex $item 0}] \
+  set next_names [lsort -unique [concat [lmap item $crowded {lindex $item 0}] \
     {*}[lmap marker $new_markers {lmap source [lindex $marker 2] {string range $source 4 end}}]]]
-  set round_names [lmap name $round_names {
+  set next_names [lmap name $next_names {
     set net [$block findNet $name]
     if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
     if {$net eq "NULL"} { utl::error FLW 85 "route_cut: router check names unknown net $name" }
     $net getName
   }]
-  set routed [lsort -unique [concat $routed $round_names]]
+  set stream [open $state_file w]
+  puts $stream [list set boxes $boxes]
+  puts $stream [list set single_before $single_before]
+  puts $stream [list set between_before $between_before]
+  puts $stream [list set routed [lsort -unique [concat $routed $next_names]]]
+  puts $stream [list set round_names $next_names]
+  close $stream
+  utl::report "route_cut: round [expr {$round + 1}] will route [llength $next_names] nets"
+  exit 0
 }
-file delete $build_dir/5_route_cut_unchecked.odb
-foreach obstruction $keep_out { odb::dbObstruction_destroy $obstruction }
 
+file delete -force $build_dir/5_route_cut_unchecked.odb $state_file
 check_antennas -report_file $build_dir/reports/5_route_cut_antenna.rpt
 write_db $build_dir/5_route_cut.odb
 file copy -force $::env(SDC_FILE) $build_dir/5_route_cut.sdc
