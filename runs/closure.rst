@@ -385,11 +385,12 @@ database with the pending rows of 665ee80 and its own output folder gave:
 
    SIGNOFF OPEN jonquil_ccu (not signed off): 26 passed; open: routing, drc;
    not applicable: lock, frozen, antenna, rebuilt, levels, faults
- Routing and drc are worse than in the
-closure run. The ECO stage now routes 1,413 nets beside held wiring (46
-before the sibling nets were added), and sign-off lists 42 markers where the
-closure run had 6, while the stage's own check beside the routed nets found
-2 others, which it routed clean. Its reports (reports/6_eco_check_1_*.rpt) hold 47 markers, all on a single net
+
+Routing and drc are worse than in the closure run. The ECO stage now routes
+1,413 nets beside held wiring (46 before the sibling nets were added), and
+sign-off lists 42 markers where the closure run had 6, while the stage's own
+check beside the routed nets found 2 others, which it routed clean. Its
+reports (reports/6_eco_check_1_*.rpt) hold 47 markers, all on a single net
 except the 2 that name image_data[235] and image_data[239], and none of
 sign-off's. Sign-off's marker between _16919_ and net7617 at 200.635,
 32.076 um lies inside the box that the check drew around net7617, so the
@@ -546,26 +547,30 @@ Lock was not applicable only because the clone has no lock folder beside it;
 reset, SLVT share 11.36%, scan shift of 16 chains, clock report, floorplan
 and scan check, VDDA drop).
 
-=========================  ===============================  ===============================
-Class                      Second closure run (6457d2b)     Threshold-voltage ECO (4730345)
-=========================  ===============================  ===============================
-hold, shift, SS / TT / FF  +5.4 / +11.9 / +4.8 ps           +4.2 / +7.5 / +1.7 ps
-hold, func, SS / TT / FF   +19.1 / +11.9 / +4.9 ps          +16.6 / +9.3 / +5.4 ps
-setup, func, SS / TT / FF  +17.0 / +108.0 / +155.1 ps       +13.8 / +112.6 / +157.2 ps
-setup, shift, SS / TT / FF +4,707.5 / +4,780.4 / +4,777.5   +4,706.6 / +4,781.5 / +4,778.5 ps
-routing check              42 markers                       0
-DRC beyond stock           4 markers in 2 rules             0
-SRAM clock offset          19.96 to 35.4 ps                 25.4 to 35.4 ps
-insertion, skew            288.5 ps mean, 37.3 ps           286.4 ps mean (306.6 latest), 38.0 ps
-port registers             -14.2 to +12.9 ps                -13.2 to +13.7 ps
-drop VDD / VSS / VDDA      1.24 / 2.19 / 0.56%              1.23 / 2.19 / 0.56%
-cells, utilization         45,749, 51.1%                    45,739, 51.5% (1)
-SLVT share                 11.4%                            11.36%
-=========================  ===============================  ===============================
+==========================  =================================  =====================================
+Class                       Second closure run (6457d2b)       Threshold-voltage ECO (4730345)
+==========================  =================================  =====================================
+hold, shift, SS / TT / FF   +5.4 / +11.9 / +4.8 ps             +4.2 / +7.5 / +1.7 ps
+hold, func, SS / TT / FF    +19.1 / +11.9 / +4.9 ps            +16.6 / +9.3 / +5.4 ps
+setup, func, SS / TT / FF   +17.0 / +108.0 / +155.1 ps         +13.8 / +109.9 / +157.2 ps
+setup, shift, SS / TT / FF  +4,707.5 / +4,780.4 / +4,777.5 ps  +4,706.6 / +4,781.5 / +4,778.5 ps
+routing check               42 markers                         0
+DRC beyond stock            4 markers in 2 rules               0
+SRAM clock offset           19.96 to 35.4 ps                   25.4 to 35.4 ps
+insertion, skew             288.5 ps mean, 37.3 ps             286.4 ps mean (306.6 latest), 38.0 ps
+port registers              -14.2 to +12.9 ps                  -13.2 to +13.7 ps
+drop VDD / VSS / VDDA       1.24 / 2.19 / 0.56%                1.23 / 2.19 / 0.56%
+cells, utilization          45,749, 51.1%                      45,739, 51.5% (1)
+SLVT share                  11.4%                              11.36%
+==========================  =================================  =====================================
 
 (1) Placed cells without fill and taps, and sign-off's utilization figure
 (standard cells, SRAMs and PLL over the core). The 51.1% of the second
 closure run was counted without the PLL.
+
+Functional setup at TT is sign-off's setup_slack_func_TT_ns, 0.109889 ns in
+rows 34 and 35 of the Run summary, and not the +112.6 ps given here before,
+which was the second path of sign-off's TT setup report.
 
 The five worst setup paths at SS in func mode, and the worst hold path of
 each mode at each corner, from sign-off's reports:
