@@ -90,15 +90,16 @@ slacks listed below, beside sign-off's.
 Mode   Corner  Worst setup (ps)   Worst hold (ps)    Sign-off (ps)
 =====  ======  =================  =================  ==================
 func   SS      13.8               16.6               13.8, 16.6
-func   TT      109.9              9.3                112.6, 9.3
+func   TT      109.9              9.3                109.9, 9.3
 func   FF      157.2              5.4                157.2, 5.4
 shift  SS      4,706.6            4.2                4,706.6, 4.2
 shift  TT      4,781.5            7.5                4,781.5, 7.5
 shift  FF      4,778.5            1.7                4,778.5, 1.7
 =====  ======  =================  =================  ==================
 
-Functional setup at TT reads 2.7 ps less from the handed-off files than in
-sign-off; the other figures agree to the tenth.
+The handed-off files and sign-off agree to the tenth in every mode and at every
+corner. Sign-off's figure is the worst of its register and output paths, and
+at TT the worst functional setup path ends at the output ``dom_drain_req[4]``.
 
 The SRAM and PLL cells in the GDS are empty. The chip fills them from the
 layouts of their owners when it merges the block. The PLL views are written by
