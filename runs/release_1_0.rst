@@ -85,3 +85,38 @@ nets and 485 on one net in the 35 boxes round the 88 nets, where sign-off's
 routing and DRC checks had passed. The stage therefore compares with the
 same boxes before the route and fails on a new marker between nets that
 names a net routed again, or on more markers on one net than before.
+
+4 Markers beside held nets
+==========================
+
+The first release run with the stage (bdec9d3, then afb83c3) routed the 88
+nets to 0 router violations in four passes, but the check in a fresh session
+found 10 new markers between three of them and three held nets:
+
+.. code-block:: text
+
+   route_cut: round 1, 0 crowded cuts, 69 markers between nets, 482 on one net (before: 59 and 485), 10 new
+   route_cut: new marker Lef58EolKeepOut M6 {net:_17676_ net:net2360}
+   route_cut: new marker {Corner Spacing} M3 {net:clknet_leaf_98_clock_rib_4 net:net2284}
+   route_cut: new marker {Metal Spacing} M4 {net:_05405_ net:net2261}
+
+The router applies its end-of-line and corner rules to special wiring only
+in part, and the held nets are special wiring while it runs. As in the ECO
+stage, the two nets of each new marker are routed again together in a next
+round. In afb83c3 that round ran in the same session and stopped at once:
+
+.. code-block:: text
+
+   route_cut: round 2 routes 6 nets, 47404 nets held
+   [ERROR DRT-0218] Guide is not connected to design for net clknet_leaf_98_clock_rib_4
+
+The log of the second route shows no new reading of the design. The router
+kept the design of its first command, in which those three nets had been
+special wiring, so their pins had no guides in its view. A check of the
+router ahead of the route in one session did the same the other way round:
+in bdec9d3 the route then took every net (515,019 um of wire in its first
+pass against 4,653 um). The same cause explains the DRT-0218 stop of the ECO
+stage's check round in 1.0's second closure run, which was left unexplained
+then. From 95306ce each round of the stage, and each check, runs in a
+session of its own, with the state between rounds in a file of the build
+folder.
