@@ -15,8 +15,7 @@ is a case that failed under the plan as first written, with its severity, the
 fix that is now in the specification and the interfaces document, and what
 covers it as the repository stands.
 
-The last column uses the names below. A figure in it names the run that made
-it.
+The last column uses the names below.
 
 ==================  ==========================================================
 Name                Meaning
@@ -29,12 +28,15 @@ Name                Meaning
 ``sign-off: x``     the check ``x`` of the sign-off command
 ==================  ==========================================================
 
-Every bench run passed in the bench check of the first full sign-off run (run
-record First full sign-off run). That run read the
-final database of the finish stage, with bump pads drawn on M9 and the
-functional constraints alone in the flow. Where a row rests on a part of the
-implementation that has changed since, the row says that the check has not yet
-run on the present flow. A row that is open or only partly covered says so.
+Every bench run passed in the bench check of the signed-off run of 1.0, run 35
+of the Run summary (``make signoff`` at commit 4730345 from an empty build
+folder, record Closure of sign-off misses, section 11). That run read the
+database of the ECO stage, with the supply pins on the M9 straps and the
+merged constraint file in the flow. A figure in the last column comes from
+that run unless the row names another. A row that is open or only partly
+covered says so. The V1 cut markers that further DRC draws found on the same
+database after 1.0 are covered in the record Release 1.0 and its V1 cuts, not
+in this table.
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +95,8 @@ run on the present flow. A row that is open or only partly covered says so.
        ``scan_shift_tb.sv`` and ``scan_chains.py``), which watches the four
        output groups and the PLL pins while every chain shifts, and fails on
        ``tests/cases/scan_shift_swap.txt`` and ``scan_shift_clock.txt``. It
-       passed on the final database of the first full sign-off run: 16 chains
-       of 503 and 504 flops with 25 lock-up latches. Covered.
+       passed on the ECO netlist, with 16 chains of 503 and 504 flops and 51
+       lock-up latches. Covered.
    * - 5
      - ``PLL_CTRL.RESET`` reset the whole debug domain, so recovering the PLL
        while frozen dropped every request and cleared the results and logs. A
@@ -135,12 +137,17 @@ run on the present flow. A row that is open or only partly covered says so.
      - medium
      - The SRAM clock pins are taken from the parent of their registers' leaf
        driver, 20 to 40 ps earlier. The offset is reported beside the skew.
-     - ``flow: cts_trial`` and ``flow: clock_report_final``. In the first
-       full sign-off run the SRAM clocks were 19.0 to 40.2 ps ahead, against
-       20 to 40 ps, so the row is open. ``sign-off: slack`` at FF, where the
-       first full run's functional hold misses were five ``dom_stop_ack``
-       port registers and no SRAM pin. The hold-buffer count at the SRAM pins
-       is not recorded. Partly covered.
+     - ``flow: cts_trial`` and ``flow: clock_report_final``, which put the
+       SRAM clocks 25.4 to 35.4 ps ahead of their writers. The tree stage left
+       one pair 16.5 to 19.4 ps ahead by the ECO stage's measure, and the ECO
+       stage moved that pair's driver to SLVT (record Closure of sign-off
+       misses, section 11). ``sign-off: slack`` gave +6.1 ps of hold at the
+       worst SRAM pin at FF. In the ECO netlist 422 of the 1,480 SRAM inputs
+       are still reached through one of its 2,791 hold buffers (the tree
+       stage's log reports 2,732 inserted). They were counted by a script
+       that is not in the repository, which follows each SRAM input net back
+       through buffers, inverters and hold buffers, at most four stages, and
+       notes whether a hold buffer is among them. Partly covered.
    * - 9
      - Every domain was asked to drain at once. A domain that others depend on
        could close to new traffic before its dependents had drained, so their
@@ -157,11 +164,10 @@ run on the present flow. A row that is open or only partly covered says so.
        25 um in x and y. Sign-off feeds each net at the M9 straps under its
        16 um sites, and the drop is checked at the floorplan.
      - ``flow: ir_floorplan`` at the floorplan with the site list.
-       ``sign-off: ir`` gave 1.26% on ``VDD`` and 2.20% on ``VSS`` in the
-       first full sign-off run. ``check: vdda_drop.py``, which fails on
-       ``tests/cases/vdda_drop_over``, gave 0.50% on ``VDDA`` in the same run.
-       Covered, but those figures were taken with the pads drawn, and the
-       checks have not yet run with the strap pins.
+       ``sign-off: ir``, which fed each net at the M9 straps under its sites,
+       gave 1.23% on ``VDD`` and 2.19% on ``VSS``. ``check: vdda_drop.py``,
+       which fails on ``tests/cases/vdda_drop_over``, gave 0.56% on
+       ``VDDA``. Covered.
    * - 11
      - The insertion delay from the PLL in the northeast corner to the far
        southwest flops was estimated at 395 to 425 ps against 350 ps. A long
@@ -173,7 +179,7 @@ run on the present flow. A row that is open or only partly covered says so.
        ribs. A trial tree is built before RTL freeze.
      - ``flow: cts_trial`` (473.9 ps in the trial tree, record Debug clock
        tree, trial to routed) and ``flow: clock_report_final``, which gave
-       307.9 ps in the first full sign-off run. Covered.
+       306.6 ps at the latest register and 286.4 ps on average. Covered.
    * - 12
      - Gated branches below a hand-built trunk are not balanced by the tree
        builder, and an SRAM leaf carries about 67 fF against about 25 fF on an
@@ -184,10 +190,9 @@ run on the present flow. A row that is open or only partly covered says so.
        its own sized leaf driver. The gated nets are listed in the tree build
        and balanced before timing repair.
      - ``flow: cts_trial`` and ``flow: clock_report_final``, which gave a
-       skew of 31.4 ps and port registers -9.2 to +14.5 ps from the mean in
-       the first full sign-off run. ``sign-off: clocks`` gave a port skew of
-       14.7 ps in that run and failed only on the lock filter (row 23).
-       Covered.
+       skew of 38.0 ps and port registers -13.2 to +13.7 ps from the mean.
+       ``sign-off: clocks`` passed, with a port skew of 14.1 ps on the debug
+       clock at SS. Covered.
    * - 13
      - The stage that computed the byte flags and the 32 prefix offsets after
        the 148 um wire from the south pins needed an estimated 865 to 945 ps,
@@ -196,9 +201,10 @@ run on the present flow. A row that is open or only partly covered says so.
      - The nonzero flags are computed before the slice register, which sits
        beside the compressor, and the offsets are split over two stages.
      - ``flow: place`` (setup WNS +22.9 ps at placement, run 2 of the Run
-       summary) and ``sign-off: slack`` (setup WNS +0.9 ps at SS in the first
-       full sign-off run). The compressor's own worst paths are not recorded
-       apart. Partly covered.
+       summary) and ``sign-off: slack``, with a setup WNS of +13.8 ps at SS.
+       The worst endpoint inside the compressor had +145.2 ps of setup at SS
+       (``second_count[2]``, from ``first_zeros[0]``) in sign-off's list of
+       endpoints. Covered.
 
 2 Cases found later
 ===================
@@ -258,8 +264,8 @@ interfaces document.
        and the test clock mux, balanced to the mean register arrival. The north
        and south budgets count from its edge.
      - ``bench: workload``, which samples the ports on ``dbg_clk_out``, and
-       ``flow: clock_report_final``, which put ``dbg_clk_out`` 0.4 ps from
-       the mean in the first full sign-off run. Covered.
+       ``flow: clock_report_final``, which put the ``dbg_clk_out`` driver
+       output -5.7 ps from the mean. Covered.
    * - 18
      - A second hang could start an unload over an image that firmware had
        not finished reading.
@@ -289,8 +295,8 @@ interfaces document.
      - Ribs leave the spine at the five SRAM pin channels only (Jonquil-CCU
        specification, section 10).
      - ``flow: cts`` (tree run 3, record Debug clock tree, trial to routed)
-       and ``flow: clock_report_final``, which gave a skew of 31.4 ps in the
-       first full sign-off run. Covered.
+       and ``flow: clock_report_final``, which gave a skew of 38.0 ps.
+       Covered.
    * - 21
      - Every bump site landed a 16 um pad on M9, whose maximum width is 2 um.
        The first full sign-off run reported 19 M9.W.5 markers.
@@ -300,8 +306,10 @@ interfaces document.
        over the PLL for ``VDDA``. The sites are listed for the chip in the
        bump file, and sign-off feeds the straps under each site (Jonquil-CCU
        specification, section 11.1).
-     - ``sign-off: drc`` and ``sign-off: ir``, not yet run with the strap
-       pins. Open.
+     - ``sign-off: drc`` passed with 258 rules and no marker beyond a stock
+       block's, on the 90 of the die's 450 windows that it drew.
+       ``sign-off: ir`` passed with the straps as supply pins (row 10).
+       Covered.
    * - 22
      - The clock trunk rule doubled width and spacing. On M4 the doubled
        width is an even multiple of the minimum width, which the rules forbid
@@ -309,7 +317,7 @@ interfaces document.
        4 M4.W.3 markers.
      - medium
      - The trunk rule doubles spacing only.
-     - ``sign-off: drc``, not yet run with the new rule. Open.
+     - ``sign-off: drc`` passed on the windows of row 21. Covered.
    * - 23
      - The lock filter runs on the raw PLL output with no tree, but the plan
        did not fix its place. Its 11 registers were placed about 230 um from
@@ -317,8 +325,10 @@ interfaces document.
        against 60 ps and a load of 55 fF on ``u_pll/CLKOUT`` against 30 fF.
      - high
      - The lock filter registers are fenced beside the PLL's root cells.
-     - ``sign-off: clocks`` and ``sign-off: electrical``, not yet run with the
-       fence. Open.
+     - ``sign-off: clocks`` and ``sign-off: electrical`` passed. The worst
+       clock pin slew was 27.7 ps at TT against 60 ps, and no pin was over
+       its capacitance limit. Neither check lists the lock filter's slew or
+       the load on ``u_pll/CLKOUT`` apart. Covered.
    * - 24
      - The flow repaired timing with the functional constraints alone, which
        hold ``scan_en`` and ``test_mode`` by case analysis, so no stage
@@ -330,5 +340,5 @@ interfaces document.
        with the functional clocks. ``scan_clk`` is delayed on its way into the
        APB tree's mux, so that both trees see it at the same time in the
        ``shift`` mode. Sign-off still reads the two mode files.
-     - ``sign-off: slack`` in the ``shift`` mode, not yet run with the merged
-       file. Open.
+     - ``sign-off: slack`` in the ``shift`` mode, with hold of +4.2, +7.5
+       and +1.7 ps at SS, TT and FF. Covered.
