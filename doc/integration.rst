@@ -20,7 +20,8 @@ pins from it. Ports and registers are specified in the Jonquil-CCU interfaces
 document.
 
 The main figures of the block are listed below. They come from the signed-off
-run (sign-off of the ECO database built by ``make signoff`` at commit 4730345).
+run (sign-off of the ECO database built by ``make signoff`` at commit 4730345
+from an empty build folder, run 35 of the Run summary).
 
 ============================  ==================================================
 Item                          Value
@@ -205,17 +206,18 @@ of section 5. ``dbg_clk_out`` stops low while the root gate is closed (before
 lock, during a PLL reset and after a loss of lock) and carries ``scan_clk`` in
 the ``shift`` mode.
 
-The clock figures of the first full sign-off run at SS are listed below.
+The clock figures of the signed-off run at SS, from its clock report, are
+listed below.
 
-============================================  ==============  ==============
+============================================  ==============  =================
 Item                                          Limit           Measured
-============================================  ==============  ==============
-insertion delay from ``u_pll/CLKOUT``         350 ps          307.9 ps
-mean insertion delay                                          292.6 ps
-skew among registers                          80 ps           31.4 ps
-port registers from the mean arrival          within 45 ps    -9.2 to 14.5 ps
-``dbg_clk_out`` from the mean arrival         within 45 ps    0.4 ps
-============================================  ==============  ==============
+============================================  ==============  =================
+insertion delay from ``u_pll/CLKOUT``         350 ps          306.6 ps
+mean insertion delay                                          286.4 ps
+skew among registers                          80 ps           38.0 ps
+port registers from the mean arrival          within 45 ps    -13.2 to +13.7 ps
+``dbg_clk_out`` driver output from the mean   within 45 ps    -5.7 ps
+============================================  ==============  =================
 
 5 Port timing
 =============
@@ -253,7 +255,7 @@ uncertainty of 8 ps.
 
 The APB budgets count from the mean arrival of ``apb_pclk`` at the block's
 registers, which follows the edge at the pin by the block's own clock delay
-(102.4 ps at SS in the first full sign-off run). The timing model gives that
+(100.5 ps at SS in the signed-off run). The timing model gives that
 delay as its clock tree path on ``apb_pclk``, and a timer with ideal clocks
 takes it out of the model's arcs.
 
@@ -389,9 +391,8 @@ of section 5.
 
 The block has 16 scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``.
 The scan flops have only an inverting output, so a chain inverts when it holds
-an odd number of flops. The chains of the first full sign-off run are listed
-below, as the project's scan shift simulation measured them on its final
-netlist.
+an odd number of flops. The chains of the signed-off run are listed below, as
+the project's scan shift simulation measured them on its ECO netlist.
 
 =====================  ======  =========
 Chains                 Flops   Inverts
@@ -400,7 +401,7 @@ Chains                 Flops   Inverts
 every other chain      504     no
 =====================  ======  =========
 
-Twenty-five lock-up latches sit where a chain passes from one clock tree to
+Fifty-one lock-up latches sit where a chain passes from one clock tree to
 another. The flops of the reset synchronizers and the forced-low output flops
 of the requests, ``dump_strobe`` and ``irq`` have an asynchronous reset and are
 not scanned, and neither are the SRAMs and the PLL.
