@@ -41,17 +41,17 @@ set bin      1000
 set master_cuts [dict create]
 foreach lib [[$block getDb] getLibs] {
   foreach master [$lib getMasters] {
-    set boxes {}
+    set cuts {}
     foreach mterm [$master getMTerms] {
       foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
           if {[$box getTechLayer] eq $cut_layer} {
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
           }
         }
       }
     }
-    if {[llength $boxes]} { dict set master_cuts [$master getName] $boxes }
+    if {[llength $cuts]} { dict set master_cuts [$master getName] $cuts }
   }
 }
 
@@ -419,6 +419,9 @@ foreach item $crowded {
     [expr {[lindex $cut 0] / 1000.0}] [expr {[lindex $cut 1] / 1000.0}] [lindex $pin_cut 4]]
 }
 
+# The second round of 95306ce checked no box, because the pin cut search
+# reused the name of the check boxes, and took that as a pass.
+if {![llength $boxes]} { utl::error FLW 88 "route_cut: no check boxes" }
 write_db $build_dir/5_route_cut_unchecked.odb
 lassign [check_boxes $build_dir/5_route_cut_unchecked.odb $boxes after_$round] single_after between_after
 set routed_names [lmap name $routed {string map {\\ {}} $name}]
