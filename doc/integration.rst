@@ -35,8 +35,14 @@ Placed cells                  45,739, with 20 SRAMs and the PLL
 Power at SS on the workload   165.3 mW
 ============================  ==================================================
 
-Sign-off passed on that database. The limits of the hand-off are listed in
-section 11.
+Sign-off passed on that database. Release 1.0 is the database of the build
+at 95306ce (run 41), which routed 88 nets again in the route_cut stage so
+that no routed V1 cut lies within 23 nm of a V1 cut inside a cell pin. Its
+cells and places are those of run 35, sign-off and the release check passed
+on it, and its timing and clock figures differ from those of run 35 by at
+most 0.7 ps (record Release 1.0 and its V1 cuts, section 5). The figures in
+these notes are those of run 35 unless they name run 41. The limits of the
+hand-off are listed in section 11.
 
 2 Hand-off views
 ================

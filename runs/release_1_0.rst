@@ -120,3 +120,84 @@ stage's check round in 1.0's second closure run, which was left unexplained
 then. From 95306ce each round of the stage, and each check, runs in a
 session of its own, with the state between rounds in a file of the build
 folder.
+
+5 Release build
+===============
+
+``make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record`` at 95306ce ran
+in the clone of the run of 4730345, whose stages up to detailed routing have
+the same inputs and were reused. It took 1 hour 40 minutes, with other runs
+on the machine. The route_cut stage ran two rounds:
+
+.. code-block:: text
+
+   route_cut: 99 routed V1 cuts nearer than 23 nm to a pin cut
+   route_cut: router check before, 59 markers between nets, 485 on one net
+   route_cut: round 1, 0 crowded cuts, 69 markers between nets, 482 on one net (before: 59 and 485), 10 new
+   route_cut: round 2 will route 6 nets
+   route_cut: round 2, 0 crowded cuts, 0 markers between nets, 0 on one net (before: 59 and 485), 0 new
+
+The second round's check read no marker at all, because the search for the
+pins' V1 cuts had reused the name of the check boxes that the round had
+loaded, so the check ran on no box. The same check was made by hand in a
+fresh session on the 35 boxes of round 1 and the stage's database: 59
+markers between nets, every one among the 59 before the stage, and 482 on
+one net against 485 before, so the database met the stage's rule. 67df3ac
+gives the search its own name and stops a round that has no check box; a
+build at 67df3ac has not been run.
+
+The ECO stage made five threshold-voltage swaps (flow hold at FF from -4.0
+to +3.4 ps, setup at SS +9.4 ps). Sign-off and the release check then gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS jonquil_ccu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   (release check, checkout of 95306ce with the lock folder beside it)
+   SIGNOFF PASS jonquil_ccu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed. The figures against the signed-off run of 4730345
+are below; the timing moved by at most 0.5 ps.
+
+==============================  ===============================  ===============================
+Figure                          4730345 (row 35)                 95306ce (row 41)
+==============================  ===============================  ===============================
+setup, func, SS / TT / FF       +13.8 / +109.9 / +157.2 ps       +13.6 / +109.8 / +156.8 ps
+hold, func, SS / TT / FF        +16.6 / +9.3 / +5.4 ps           +17.1 / +9.7 / +5.4 ps
+setup, shift, SS / TT / FF      +4,706.6 / +4,781.5 / +4,778.5   +4,707.1 / +4,780.9 / +4,777.9
+hold, shift, SS / TT / FF       +4.2 / +7.5 / +1.7 ps            +4.3 / +7.6 / +1.4 ps
+insertion mean, latest          286.4, 306.6 ps                  287.1, 307.2 ps
+skew, port registers            38.0 ps, -13.2 to +13.7 ps       38.0 ps, -13.3 to +13.6 ps
+SRAM clock offsets              25.4 to 35.4 ps                  25.4 to 35.3 ps
+drop VDD / VSS / VDDA           1.23 / 2.19 / 0.56%              1.23 / 2.19 / 0.56%
+SLVT share, cells               11.36%, 45,739                   11.36%, 45,739
+V1 cuts within 23 nm of a pin   99                               0
+==============================  ===============================  ===============================
+
+The worst shift hold at FF is still the scan-in port path
+scan_in[13] to u_regs.timeout[217] (SI), now +1.4 ps.
+
+6 DRC windows
+=============
+
+Sign-off's drc judged the release database in four draws: the default draw of
+the release build, the same draw in the release check, and seeds 11 and 13,
+which had found the marker on 4730345. Every draw passed with no marker
+beyond a stock block's. ``flow/scripts/drc_windows.py`` reads the window GDS
+files that each draw keeps and lists the tiles of the 30 x 15 grid that it
+judged; runs/release_1_0_drc_windows.txt is its output, a map of the die with
+the judged windows marked.
+
+=================================  =======  =====  ======
+Draw                               Windows  New    Judged
+=================================  =======  =====  ======
+release build, default draw        90       90     90
+release check, default draw        90       0      90
+seed 11                            90       52     142
+seed 13                            90       33     175
+=================================  =======  =====  ======
+
+The draws favour the logic bands: the corners, the PLL and the middle of the
+SRAM rows are seldom drawn. 275 windows are not judged. Judging every window
+by further draws would take some 30 more at about 80 core-minutes each, which
+were not run. Over the whole die, the stage's query (the class of the one
+marker found) finds no V1 cut within 23 nm of a pin's own cut.

@@ -50,8 +50,19 @@ Run    Stage reached        Setup WNS (ps)  TNS (ps)    Hold (ps)    Overflow   
 33     ECO stage (18)       +9.5            0           +3.5         0           0           n/a     45,739      closure
 34     sign-off, ECO db     +13.8           0           +1.7 (19)    0           0           21,412  45,739      closure
 35     sign-off, ECO db     +13.8           0           +1.7 (20)    0           0           21,412  45,739      closure
-36     synthesis, 1.1       n/a             n/a         n/a          n/a         n/a         19,836  40,315      revision_field
-37     global place, 1.1    -281.9 (21)     -2,783      -12.3        n/a         n/a         n/a     n/a         revision_field
+36     sign-off drc draws   n/a             n/a         n/a          n/a         2 (22)      n/a     n/a         release_1_0
+37     route_cut, copy      n/a             n/a         n/a          n/a         0 (23)      n/a     n/a         release_1_0
+38     route_cut (24)       n/a             n/a         n/a          n/a         n/a         n/a     n/a         release_1_0
+39     route_cut (25)       n/a             n/a         n/a          n/a         10 (25)     n/a     n/a         release_1_0
+40     route_cut (26)       n/a             n/a         n/a          n/a         n/a         n/a     n/a         release_1_0
+41     sign-off, ECO db     +13.6           0           +1.4 (27)    0           0           21,412  45,739      release_1_0
+42     release check        +13.8           0           +1.7 (28)    0           0           21,412  45,739      release_1_0
+43     release check        +13.6           0           +1.4 (29)    0           0           21,412  45,739      release_1_0
+44     sign-off drc draws   n/a             n/a         n/a          n/a         0 (30)      n/a     n/a         release_1_0
+45     synthesis, 1.1       n/a             n/a         n/a          n/a         n/a         19,836  40,315      revision_field
+46     global place, 1.1    -281.9 (21)     -2,783      -12.3        n/a         n/a         n/a     n/a         revision_field
+47     global route, 1.1    +5.5 (31)       0           +8.2         0           n/a         n/a     n/a         release_1_1
+48     global route, 1.1    +5.5 (32)       0           +8.2         0           n/a         n/a     n/a         release_1_1
 =====  ===================  ==============  ==========  ===========  ==========  ==========  ======  ==========  ======================================
 
 Notes: (1) after the first pass, stopped in the second. (2) func mode at FF;
@@ -91,7 +102,27 @@ SIGNOFF PASS with 27 checks passed and the same record; every own check
 passed. (21) release 1.1 with the revision field, `make global_place
 NUM_CORES=4` at 3ab3dc4 from an empty build folder; the flow's figures before
 any repair, against -192.9 ps, -1,673 ps and -12.0 ps for the 1.0 global
-placement by the same script.
+placement by the same script. (22) `signoff run --only drc --seed 11` and
+`--seed 13` on the database of 4730345: V1.S.2 at (124.78, 25.28), the same
+marker in both draws, 140 windows judged between them. (23) the first
+route_cut script on a copy of the routed database of 4730345: 88 nets routed
+again to 0 router violations in four passes; the column gives the router's
+count. (24) `make signoff` at eab20d9, stopped by hand: the router check
+ahead of the route in the same session made the route take every net.
+(25) bdec9d3: 0 router violations, then 10 new markers between three rerouted
+and three held nets in the check in a fresh session (FLW-0083). (26)
+afb83c3: the second round in the same session stopped with DRT-0218. (27)
+`make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` at 95306ce in the
+clone of row 35, reusing its stages up to detailed routing: SIGNOFF PASS, 27
+passed, every own check passed; shift mode at FF. (28) `signoff run
+--release` on the database of 4730345 in a checkout of 3e139c0 with the lock
+folder beside it: SIGNOFF PASS, 29 passed. (29) the same on the database of
+row 41 in a checkout of 95306ce: SIGNOFF PASS, 29 passed. (30) seeds 11 and
+13 on the database of row 41: drc passes in both; with the default draw of
+rows 41 and 43, 175 of the 450 windows judged. (31) release 1.1 at 7591ddf
+from an empty build folder in clone A, through global routing; the flow's
+figures. (32) the same commit in clone B: the fingerprints of global
+placement, placement, the tree and global routing equal those of clone A.
 
 Area is in um2 and counts standard cells and macros. The protocol model and
 testbench runs that changed the RTL are recorded in release_hold.

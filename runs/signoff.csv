@@ -6,12 +6,12 @@ jonquil_ccu,core_area_um2,41887.8
 jonquil_ccu,die_area_um2,43782
 jonquil_ccu,excepted_endpoints,2458
 jonquil_ccu,exceptions,18
-jonquil_ccu,hold_slack_ns,0.001669
+jonquil_ccu,hold_slack_ns,0.001412
 jonquil_ccu,max_delays_ns,0.909
 jonquil_ccu,multicycles,7
 jonquil_ccu,period_ns,10
-jonquil_ccu,power_mw,165.339
-jonquil_ccu,setup_slack_ns,0.013797
+jonquil_ccu,power_mw,165.338
+jonquil_ccu,setup_slack_ns,0.013622
 jonquil_ccu,synth_cells,40762
 jonquil_ccu,timed_endpoints,35763
-jonquil_ccu,wire_length_um,515110
+jonquil_ccu,wire_length_um,514991

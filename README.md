@@ -10,24 +10,52 @@ slice, and the packed image, its byte masks and a CRC-32 are kept in twenty
 256x64 SRAMs for firmware to read over APB. The debug clock comes from a PLL
 inside the block (a black box whose views are in `views/`).
 
-![Routed block of the threshold-voltage ECO run: SRAM pairs in two rows, PLL in the northeast corner](runs/jonquil_ccu_layout.png)
+![Floorplan of the signed-off 1.0 database](runs/jonquil_ccu_layout.png)
 
-The block is **signed off**: `make signoff NUM_CORES=8 THREADS=8
-SIGNOFF_FLAGS=--record` at 4730345, in a clean clone with an empty build
-folder, gave `SIGNOFF PASS jonquil_ccu: 27 passed; not applicable: lock,
-frozen, antenna, rebuilt, levels, faults, record`, and every own check passed
-(runs/closure.rst, section 11; runs/runs.rst, row 35). A run of the same
-commit that reused the second closure run's stages up to the final database
-gave the same verdict and the same figures. Lock was not applicable in the
-clones because they have no lock folder beside them; `signoff lock` in the
-working checkout passes.
+Floorplan of the signed-off 1.0 database (`make layout_picture`): image SRAMs
+blue and mask SRAMs teal in two rows, the PLL and its 5 um keep-out in the
+northeast corner, cell density per 2.16 um bin, the debug clock's root,
+trunk, spine and ribs, and the pins by interface. The congestion map of
+global routing is `runs/jonquil_ccu_congestion.png`.
 
-The RTL is frozen at commit 073884b. The planned size is 41,000 cells, and the
-frozen outline is a die of 293.76 x 149.04 um (43,782 um2) and a core of
-289.44 x 144.72 um, filled to 48.0% at the floorplan.
+## Release 1.0
 
-The figures below come from that run (ECO database of 4730345) unless the
-run column names another.
+Release 1.0 is the design of 4730345, signed off in the runs of its records,
+with one change to the flow: the `route_cut` stage after detailed routing,
+which routes again every net whose V1 cut lies nearer than 23 nm to a V1 cut
+inside a cell pin. Further draws of sign-off's DRC on the database of
+4730345 had found such a pair that the sampled windows of its sign-off run
+had not judged (runs/release_1_0.rst).
+
+- Build of the figures below: `make signoff NUM_CORES=8 THREADS=8
+  SIGNOFF_FLAGS=--record` at **95306ce**, in the clone of the run of
+  4730345, whose stages up to detailed routing have the same inputs and were
+  reused; route_cut, fill, the ECO stage, the views, sign-off and the own
+  checks ran again (runs/runs.rst, row 41). Verdict: `SIGNOFF PASS jonquil_ccu: 27 passed; not applicable: lock,
+  frozen, antenna, rebuilt, levels, faults, record` (lock is not applicable only
+  because that clone has no lock folder beside it), and
+  every own check passed.
+- Release check: `signoff run signoff/jonquil_ccu.toml --release` on that
+  database, in a checkout of 95306ce with the lock folder beside it:
+  `SIGNOFF PASS jonquil_ccu: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults` (row 43). The same check on the database of 4730345,
+  in a checkout of 3e139c0, gave `SIGNOFF PASS jonquil_ccu: 29 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults` (row 42).
+- 67df3ac corrects the route_cut stage's check of its later rounds, which in
+  95306ce ran on no box (runs/release_1_0.rst, section 5); the same check
+  made by hand on the database of 95306ce passed. A build at 67df3ac has not
+  been run.
+- To build release 1.0: `git checkout 95306ce && make signoff NUM_CORES=8
+  THREADS=8`. The clean build of 4730345 took 3 hours 10 minutes on 8
+  threads of a 15-core machine with other runs beside it (row 35); the build
+  of 95306ce, which reused the stages up to detailed routing, took
+  1 hour 40 minutes with other runs beside it.
+
+The RTL of 1.0 is frozen at commit 073884b. The frozen outline is a die of
+293.76 x 149.04 um (43,782 um2) and a core of 289.44 x 144.72 um, filled to
+48.0% at the floorplan. The figures below come from the build of 95306ce
+unless the run column names another. The SRAM paths rest on the SRAMs'
+typical-only timing view, so their slacks are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,39 +63,60 @@ run column names another.
 | Stop acknowledge to next stop request | at most 4 cycles | 3 | sign-off bench (workload) |
 | Cells | 41,000 planned, sign-off allows 61,500 | 40,762 after synthesis, 45,739 placed in the ECO database without fill and taps | sign-off size and placement |
 | Outline | die area 43,700 to 43,800 um2 | 43,782 um2; 51.5% utilization final (cells, SRAMs and PLL over the core) | sign-off goals and placement |
-| Setup, func, 909 ps, 5% OCV | WNS >= 0 | +13.8 ps SS, +112.6 ps TT, +157.2 ps FF | sign-off slack |
-| Hold, func | WNS >= 0 | +16.6 ps SS, +9.3 ps TT, +5.4 ps FF | sign-off slack |
-| Setup, shift, 10 ns | WNS >= 0 | +4,706.6 ps SS, +4,781.5 ps TT, +4,778.5 ps FF | sign-off slack |
-| Hold, shift | WNS >= 0 | +4.2 ps SS, +7.5 ps TT, +1.7 ps FF | sign-off slack |
-| Debug clock insertion from `u_pll/CLKOUT` at SS | 350 ps | 286.4 ps mean, 306.6 ps latest | `make clock_report_final` |
+| Setup, func, 909 ps, 5% OCV | WNS >= 0 | +13.6 ps SS, +109.8 ps TT, +156.8 ps FF | sign-off slack |
+| Hold, func | WNS >= 0 | +17.1 ps SS, +9.7 ps TT, +5.4 ps FF | sign-off slack |
+| Setup, shift, 10 ns | WNS >= 0 | +4,707.1 ps SS, +4,780.9 ps TT, +4,777.9 ps FF | sign-off slack |
+| Hold, shift | WNS >= 0 | +4.3 ps SS, +7.6 ps TT, +1.4 ps FF | sign-off slack |
+| Debug clock insertion from `u_pll/CLKOUT` at SS | 350 ps | 287.1 ps mean, 307.2 ps latest | `make clock_report_final` |
 | Skew among registers at SS | 80 ps | 38.0 ps | `make clock_report_final` |
-| Port registers from the mean arrival | 45 ps | -13.2 to +13.7 ps; `dbg_clk_out` -5.7 ps | `make clock_report_final`, sign-off clocks |
-| SRAM clock ahead of its write registers | 20 to 40 ps | 25.4 to 35.4 ps | `make clock_report_final` |
+| Port registers from the mean arrival | 45 ps | -13.3 to +13.6 ps; `dbg_clk_out` -5.6 ps | `make clock_report_final`, sign-off clocks |
+| SRAM clock ahead of its write registers | 20 to 40 ps | 25.4 to 35.3 ps | `make clock_report_final` |
 | Clock slew, port skew | sign-off's limits | met | sign-off clocks |
 | Slew, capacitance, fanout, port buffers | Liberty limits | met, every port buffered | sign-off electrical |
 | Static drop, VDD and VSS | 3% | 1.23% and 2.19% | sign-off ir |
 | Static drop, VDDA | 2% | 0.56% (3.5 mV) | `checks/vdda_drop.py` on sign-off's ir files |
-| SLVT share of cells | at most 25% | 11.4% | `checks/vt_share.tcl` |
+| SLVT share of cells | at most 25% | 11.36% (5,184 of 45,646) | `checks/vt_share.tcl` |
 | Signal layers | M1 to M7 | met | sign-off routing, `check_routed` |
 | Router violations | 0 | 0 in sign-off's routing check | sign-off routing |
-| DRC | no class beyond a stock block's | 0 markers (258 rules) | sign-off drc |
+| DRC | no class beyond a stock block's | 0 markers in each of four draws, which judged 175 of the 450 windows | sign-off drc, runs/release_1_0.rst |
+| V1 cuts within 23 nm of a pin's own cut | none | 0 over the whole die (99 before the route_cut stage) | route_cut stage query |
 | LVS | clean | pass | sign-off lvs |
 | Scan chains | 16, balanced, shift through every chain | 16 chains of 503 and 504, 51 lock-up latches, all shift | `checks/scan_shift.sh` |
 | Control outputs after reset, four-state | no X | pass | `checks/reset_xcheck.sh` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| Line and branch coverage | 90% | pass | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor is proved equivalent (`make proof`) | sign-off mutants |
+| Line and branch coverage | 90% | 99.7% and 99.3% | sign-off coverage |
 | Power at SS on the workload | (reported) | 165.3 mW | sign-off power |
 
-The SRAM paths rest on the SRAMs' typical-only timing view, so their slacks
-are estimates. `runs/signoff.csv` holds sign-off's record of this run.
+`runs/signoff.csv` holds sign-off's record of the build of 95306ce.
+
+## Release 1.1, in progress
+
+Release 1.1 is a new base for metal-only changes, on the outline, pins,
+macro places, clocks and targets of 1.0. It adds a revision field whose
+`ID[7:0]` comes from eight tie-cell pairs (`ID` reads 0x4A430200; an RTL
+change after the freeze, doc/specification.rst, section 4.5), 69 spare-cell
+clusters placed after scan stitching (2.5% of the standard-cell area,
+runs/spare_cells.rst), a tree stage that chooses the SRAM pair drivers on the
+debug clock at SS alone, and a base fingerprint of the ECO database with the
+flow's thread count pinned at 8 (`make fingerprint`, `make
+check_fingerprint`, runs/base_fingerprint.rst). The function checks of
+sign-off pass on it in CI.
+
+Two clean builds of 7591ddf reached global routing with equal fingerprints
+at global placement, placement, the tree and global routing; after the tree
+the SRAM pairs were 21.4 to 32.1 ps ahead of their writers, and global
+routing left +5.5 ps of setup at SS and +8.2 ps of hold at FF
+(runs/release_1_1.rst). No 1.1 database has been routed in detail, so
+release 1.1 has no sign-off run, no committed fingerprint and no DRC window
+count yet.
 
 ## Using the repository
 
 The tools that the project needs are those of the ASAP7 OpenROAD-flow-scripts
 installation (OpenROAD, Yosys with `read_slang`, KLayout), Verilator, Icarus
-Verilog, rumur for the protocol models, and `signoff`, the sign-off command
-that judges every level. Only `SIGNOFF PASS` from `signoff` counts as signed
-off.
+Verilog, SymbiYosys, rumur for the protocol models, and `signoff`, the
+sign-off command that judges every level. Only `SIGNOFF PASS` from `signoff`
+counts as signed off.
 
 The test command, which CI runs, is
 
@@ -76,24 +125,28 @@ The test command, which CI runs, is
 It runs the function checks of sign-off (lock, design, bench, coverage and
 mutants), the flow from synthesis through global placement with the
 floorplan and scan check, sign-off's early check of constraints and taps on the
-placed database, the four-state reset check and the SLVT share.
+placed database, the four-state reset check, the SLVT share and the proofs of
+the surviving mutant.
 
 Other targets:
 
 | Target | Does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place` | flow stages, each saving a database in `build/jonquil_ccu/` |
-| `make cts`, `route`, `finish` | clock tree, global and detailed routing, fill, final database and GDS |
+| `make cts`, `route`, `finish` | clock tree, global and detailed routing with the `route_cut` stage, fill, final database and GDS |
 | `make eco` | repair on the routed database: threshold-voltage swaps first, which move no cell and no wire, and buffers with an incremental route only where swaps fall short; its output is what sign-off reads |
-| `make views` | hand-off views of the ECO database: GDS, LEF, Liberty at SS, TT and FF (one session each), netlists with and without physical cells, SPEF, standalone SDC of each mode at each corner, PLL views, and their checks |
-| `make views_compare` | the models' port slacks against a sign-off run's, as a text table |
-| `make signoff` | everything from a clean checkout, then the full sign-off run and the project's own checks (about 3 hours 10 minutes on 8 threads in the run of 4730345 from an empty build folder); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | the hand-off views of the ECO database in `build/jonquil_ccu/views/`: `jonquil_ccu.gds`, the abstract `jonquil_ccu.lef`, Liberty `jonquil_ccu_SS.lib`, `_TT.lib` and `_FF.lib` (one session each), the netlists `jonquil_ccu.v` and `jonquil_ccu_physical.v`, SPEF at each corner, standalone SDC of each mode at each corner, and the PLL views, with their checks |
+| `make signoff` | everything from a clean checkout, then the full sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the own checks alone: reset four-state, SLVT share, scan shift, clock report, floorplan and scan check, VDDA drop |
-| `make model` | the Murphi models of the drain and stop protocol (outside CI) |
+| `make views_compare` | the models' port slacks against a sign-off run's, as a text table |
+| `make fingerprint`, `check_fingerprint` | the base fingerprint of a stage's database, and its comparison with the committed base |
+| `make layout_picture`, `congestion_map` | the floorplan picture and the global-route congestion map in `runs/` |
+| `make model`, `make proof` | the Murphi models of the drain and stop protocol (outside CI), and the SymbiYosys proofs of the packer's surviving mutant |
 
 `build/` should be a link to a folder outside the checkout. A stage runs
 again when the content of its inputs changes; `flow/flow.mk` is an input of
-every stage.
+every stage, and the flow's stages run at 8 threads whatever `NUM_CORES` is
+given.
 
 ## Documents
 
@@ -105,36 +158,38 @@ every stage.
 
 ## Open items
 
-Closed: the frozen RTL with its reference model and testbench (both figures
-met), coverage and mutants, the logic checks (size, equiv, rtl, structure,
-crossings), setup and hold in both modes at every corner, the electrical
-limits with a buffer at every port, the clock checks of sign-off (tree, slew
-and port skew) and the tree's insertion, skew, port window and SRAM clock
-offsets, routing and DRC, LVS, the power grid, IR drop on every supply, the
-hand-off views with their checks, and the own checks of scan shift,
-four-state reset, SLVT share, floorplan and VDDA drop. `signoff/pending` has
-no row.
+Closed for release 1.0: the frozen RTL with its reference model and
+testbench (both figures met), coverage and mutants with the survivor proved
+equivalent, the logic checks, setup and hold in both modes at every corner,
+the electrical limits, the clock checks and the tree's insertion, skew, port
+window and SRAM clock offsets, routing, DRC in every draw made, LVS, the
+power grid, IR drop on every supply, the hand-off views with their checks,
+the own checks, and the V1 cut pairs, of which the stage's query finds none
+left on the die. `signoff/pending` has no row.
 
 Still open or thin:
 
-- Hold in shift mode at FF is +1.7 ps, on the scan-in port path scan_in[13]
-  to u_regs.timeout[217]. Both of its cells are already RVT, so the swaps
-  cannot give it more; sign-off reads it 1.8 ps worse than the flow does.
-- The tree stage chooses each SRAM pair driver on a measure that mixes the
-  scan and debug clocks and both corners (runs/closure.rst, section 11), so
-  one pair came out 16.5 to 19.4 ps ahead by the ECO stage's measure and the
-  ECO stage moved its driver from LVT to SLVT. The tree stage itself was not
-  changed, since that needs a run from the tree on.
-- The buffer path of the ECO stage, used only when swaps fall short, routes
-  nets again around new cells; on the second closure run it left 42 routing
-  and 4 DRC markers, and its check round once stopped the router with
-  DRT-0218 for a cause that is not known. It did not run in the signed-off
-  run.
-- One mutant survives, within the bars: bit 0 of the packer's `mask_fill`
-  inverted on its hold path, which is taken only in cycles without a mask.
-  Within a dump a capture comes every four cycles and gives four slices, so
-  a mask arrives in every cycle from the first slice to the last, and each
-  dump start clears the count. Only a change of `test_mode` during a dump
-  stops the strobes, and the interface allows that only while both resets
-  are asserted. By this reasoning no legal stimulus tells the mutant from the
-  design; no formal proof of that was run.
+- DRC coverage: sign-off's drc judges 90 of the 450 windows of 10 um in a
+  draw, weighted to the logic bands. The draws on the release database
+  judged 175 of the 450 windows, with no marker beyond a stock
+  block's (runs/release_1_0.rst, section 6). Judging every window by further
+  draws needs some 30 more at about 80 core-minutes each, which were not
+  run, so the remaining windows are unjudged.
+- The route_cut stage of 95306ce checked its second round on no box; the
+  same check by hand on its database passed, and 67df3ac corrects the stage.
+  No build at 67df3ac has been run.
+- Hold in shift mode at FF is +1.4 ps, on the scan-in port path to
+  u_regs.timeout[217]; both of its cells are already RVT.
+- 422 of the 1,480 SRAM inputs are still reached through a hold buffer in the
+  1.0 netlist, against the plan's aim of none (design review, row 8).
+- The buffer path of the ECO stage, not used by 1.0, routes again inside one
+  session after a check, the pattern that stopped the route_cut stage with
+  DRT-0218; it is not corrected.
+- The mutant survivor stays counted by sign-off (19 of 20 control mutants);
+  the proof assumes what the sequencer guarantees about unload starts
+  instead of proving it.
+
+Open for release 1.1: detailed routing and every later stage, sign-off and
+the release check, the DRC draws, the scan shift check and LVS with the
+spares, the committed fingerprint of the ECO database and its repeat beyond
+global routing, and the design review rows of the 1.2 change.
