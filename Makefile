@@ -39,7 +39,7 @@ early: $(FLOW_BUILD)/global_place.odb
 ci:
 	$(MAKE) --no-print-directory -j2 check ci_flow
 	$(MAKE) --no-print-directory early
-	checks/reset_xcheck.sh
+	FLOW_HOME=$(FLOW_HOME) checks/reset_xcheck.sh
 	DATABASE=$(FLOW_BUILD)/global_place.odb openroad -exit -no_init checks/vt_share.tcl
 	$(MAKE) --no-print-directory proof
 
@@ -52,7 +52,7 @@ SIGNOFF_OUT := build/signoff/jonquil_ccu
 
 checks:
 	status=0; \
-	checks/reset_xcheck.sh || status=1; \
+	FLOW_HOME=$(FLOW_HOME) checks/reset_xcheck.sh || status=1; \
 	DATABASE=$(FLOW_BUILD)/6_eco.odb openroad -exit -no_init checks/vt_share.tcl || status=1; \
 	DATABASE=$(FLOW_BUILD)/6_eco.odb checks/scan_shift.sh || status=1; \
 	$(MAKE) --no-print-directory clock_report_final || status=1; \

@@ -10,7 +10,7 @@ work=build/checks/reset_xcheck
 mkdir -p "$work"
 
 # Kit cells of the wrappers, renamed to the flavour that the RTL uses
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells=${FLOW_HOME:?FLOW_HOME must name the flow installation}/platforms/asap7/verilog/stdcell
 for flavour in SL L R; do
     sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
         "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
