@@ -187,6 +187,43 @@ signoff_run: $(FLOW_BUILD)/6_eco.gds
 	  --out $(BACKEND_SCRATCH)/signoff_full
 
 # ==============================================================================
+# DRC of the windows that no sign-off draw judged
+# ==============================================================================
+
+# The flow's own DRC, not sign-off. The kit deck runs on every window of the
+# 30 x 15 grid that none of the passed sign-off drc folders in DRC_RUNS
+# judged. Like the pictures it starts no stage, so it can judge a copied
+# database. DRC_REST_TILES (COLUMN,ROW pairs) narrows the run to a trial.
+DRC_REST_GDS   ?= $(FLOW_BUILD)/6_eco.gds
+DRC_RUNS       ?=
+DRC_REST_JOBS  ?= 3
+DRC_REST_OUT   ?= $(FLOW_BUILD)/drc_rest
+DRC_REST_TILES ?=
+DRC_DECK        = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_CASE_DIR    = $(BACKEND_SCRATCH)/drc_rest_case
+
+.PHONY: drc_rest drc_rest_case
+
+drc_rest:
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/drc_rest.py --gds $(DRC_REST_GDS) --deck $(DRC_DECK) \
+	  --out $(DRC_REST_OUT) --jobs $(DRC_REST_JOBS) $(foreach tile,$(DRC_REST_TILES),--tile $(tile)) $(DRC_RUNS)
+
+# The case must fail with exactly the finding that it was built with
+drc_rest_case:
+	rm -rf $(DRC_CASE_DIR)
+	mkdir -p $(DRC_CASE_DIR)
+	$(PYTHON_EXE) $(FLOW_ROOT)/tests/cases/drc_rest_case.py $(DRC_CASE_DIR)
+	if $(PYTHON_EXE) $(FLOW_SCRIPTS)/drc_rest.py --gds $(DRC_CASE_DIR)/case.gds --deck $(DRC_DECK) \
+	     --out $(DRC_CASE_DIR)/drc_rest --jobs 1 --tile 0,0 --tile 1,0 $(DRC_CASE_DIR)/run \
+	     > $(DRC_CASE_DIR)/drc_rest.log 2>&1; then \
+	  echo "FAIL drc_rest_case: drc_rest passed a window with an M2 width error"; exit 1; \
+	fi
+	grep -q "^FAIL drc_rest: 1 windows, findings 1 " $(DRC_CASE_DIR)/drc_rest.log
+	sed -n '/^Markers by rule:/,$$p' $(FLOW_ROOT)/tests/cases/drc_rest_case.expected > $(DRC_CASE_DIR)/expected.txt
+	sed -n '/^Markers by rule:/,$$p' $(DRC_CASE_DIR)/drc_rest/summary.txt | diff $(DRC_CASE_DIR)/expected.txt -
+	@echo "PASS drc_rest_case: drc_rest failed the case on its one M2.W.1 finding"
+
+# ==============================================================================
 # Pictures
 # ==============================================================================
 
