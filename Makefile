@@ -42,6 +42,7 @@ ci:
 	FLOW_HOME=$(FLOW_HOME) checks/reset_xcheck.sh
 	DATABASE=$(FLOW_BUILD)/global_place.odb openroad -exit -no_init checks/vt_share.tcl
 	$(MAKE) --no-print-directory proof
+	$(MAKE) --no-print-directory drc_rest_case
 
 # ------------------------------------------------------------------------------
 # Sign-off and the project's own checks
