@@ -230,7 +230,11 @@ drc_rest_case:
 # Both pictures read the database that the build folder holds and start no
 # stage, so they can also be drawn from copied databases. Neither script is an
 # input of a stage.
-.PHONY: layout_picture congestion_map
+.PHONY: layout_picture congestion_map cell_counts
+
+# Cell counts and utilization of the ECO database, spares apart
+cell_counts:
+	openroad -python -exit -no_init $(FLOW_SCRIPTS)/cell_counts.py $(FLOW_BUILD)/6_eco.odb
 
 layout_picture:
 	openroad -python -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/layout_picture.py \
