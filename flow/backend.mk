@@ -193,12 +193,14 @@ signoff_run: $(FLOW_BUILD)/6_eco.gds
 # The flow's own DRC, not sign-off. The kit deck runs on every window of the
 # 30 x 15 grid that none of the passed sign-off drc folders in DRC_RUNS
 # judged. Like the pictures it starts no stage, so it can judge a copied
-# database. DRC_REST_TILES (COLUMN,ROW pairs) narrows the run to a trial.
+# database. DRC_REST_TILES (COLUMN,ROW pairs) narrows the run to a trial, and
+# DRC_REST_REUSE=1 keeps the reports of windows that an earlier run judged.
 DRC_REST_GDS   ?= $(FLOW_BUILD)/6_eco.gds
 DRC_RUNS       ?=
 DRC_REST_JOBS  ?= 3
 DRC_REST_OUT   ?= $(FLOW_BUILD)/drc_rest
 DRC_REST_TILES ?=
+DRC_REST_REUSE ?=
 DRC_DECK        = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_CASE_DIR    = $(BACKEND_SCRATCH)/drc_rest_case
 
@@ -206,7 +208,7 @@ DRC_CASE_DIR    = $(BACKEND_SCRATCH)/drc_rest_case
 
 drc_rest:
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/drc_rest.py --gds $(DRC_REST_GDS) --deck $(DRC_DECK) \
-	  --out $(DRC_REST_OUT) --jobs $(DRC_REST_JOBS) $(foreach tile,$(DRC_REST_TILES),--tile $(tile)) $(DRC_RUNS)
+	  --out $(DRC_REST_OUT) --jobs $(DRC_REST_JOBS) $(if $(DRC_REST_REUSE),--reuse) $(foreach tile,$(DRC_REST_TILES),--tile $(tile)) $(DRC_RUNS)
 
 # The case must fail with exactly the finding that it was built with
 drc_rest_case:

@@ -127,28 +127,46 @@ The trial on three tiles of the release database, at an SRAM pin edge
 3 Run on the release 1.0 database
 =================================
 
-The run judges the ECO GDS of the release database of 95306ce against the
-drc folders of the four draws of the Release 1.0 record, section 6:
+The run judged the ECO GDS of the release database of 95306ce against the
+drc folders of the five draws of the Release 1.0 record, section 6, which
+had judged 206 tiles between them:
 
 .. code-block:: text
 
    nice make drc_rest DRC_REST_GDS=<release build>/6_eco.gds \
-     DRC_RUNS="<release build draw> <release check draw> <seed 11> <seed 13>"
+     DRC_RUNS="<release build draw> <release check draw> <seeds 11, 13, 51>"
 
-It writes ``drc_rest/summary.txt`` in the build folder that it is given. The
-figures below are to be filled from that summary when the run ends.
+Its first pass ran the deck on all 244 windows, each ending with exit code
+0, in 64 minutes at 3 jobs (187 core-minutes of deck time), and failed with
+164 findings in two rules. Every one of them was a misread name: the deck
+files LIG.LISD.S.7 and LIG.SDT.S.8 under a name that holds the rule twice
+and then its description, so the rules did not match sign-off's names for
+them, which are stock. The script now cuts such a name back to the rule. It
+also writes a status file for each window and, with ``DRC_REST_REUSE=1``,
+reads again the reports of windows whose status is ok, so the reports of the
+first pass were read again without running the deck. Their statuses were
+taken from the first pass's log, where every window reads ok. The second
+pass gave:
+
+.. code-block:: text
+
+   stock markers 126986, beyond the halo 22, findings 0
+   PASS drc_rest: 244 windows, 126986 stock markers, 0 findings (22 ACTIVE.LUP.1 markers beyond the halo, not judged)
+
+runs/release_1_0_drc_rest.txt is the summary of that pass, with the map of
+the die and the markers by rule.
 
 =====================================  ==================
 Result                                 Release 1.0
 =====================================  ==================
-Windows judged by sign-off's draws     175
-Windows judged by drc_rest             275
-Windows left unjudged                  to be filled
-Stock markers                          to be filled
-ACTIVE.LUP.1 markers, not judged       to be filled
-Findings                               to be filled
-Run time at 3 jobs                     to be filled
-Verdict                                to be filled
+Windows judged by sign-off's draws     206
+Windows judged by drc_rest             244
+Windows left unjudged                  0
+Stock markers                          126,986
+ACTIVE.LUP.1 markers, not judged       22
+Findings                               0
+Run time at 3 jobs                     64 min
+Verdict                                PASS
 =====================================  ==================
 
 4 What is not judged

@@ -179,13 +179,13 @@ scan_in[13] to u_regs.timeout[217] (SI), now +1.4 ps.
 6 DRC windows
 =============
 
-Sign-off's drc judged the release database in four draws: the default draw of
-the release build, the same draw in the release check, and seeds 11 and 13,
-which had found the marker on 4730345. Every draw passed with no marker
-beyond a stock block's. ``flow/scripts/drc_windows.py`` reads the window GDS
-files that each draw keeps and lists the tiles of the 30 x 15 grid that it
-judged; runs/release_1_0_drc_windows.txt is its output, a map of the die with
-the judged windows marked.
+Sign-off's drc judged the release database in five draws: the default draw
+of the release build, the same draw in the release check, seeds 11 and 13,
+which had found the marker on 4730345, and seed 51. Every draw passed with no
+marker beyond a stock block's. ``flow/scripts/drc_windows.py`` reads the
+window GDS files that each draw keeps and lists the tiles of the 30 x 15 grid
+that it judged. runs/release_1_0_drc_windows.txt is its output, a map of the
+die with the judged windows marked.
 
 =================================  =======  =====  ======
 Draw                               Windows  New    Judged
@@ -194,10 +194,19 @@ release build, default draw        90       90     90
 release check, default draw        90       0      90
 seed 11                            90       52     142
 seed 13                            90       33     175
+seed 51                            90       31     206
 =================================  =======  =====  ======
 
-The draws favour the logic bands: the corners, the PLL and the middle of the
-SRAM rows are seldom drawn. 275 windows are not judged. Judging every window
-by further draws would take some 30 more at about 80 core-minutes each, which
-were not run. Over the whole die, the stage's query (the class of the one
-marker found) finds no V1 cut within 23 nm of a pin's own cut.
+The draws favour the logic bands, so the corners, the PLL and the middle of
+the SRAM rows are seldom drawn. A draw clips its windows in its first three
+minutes, so seeds 15 to 62 were started and stopped once their windows had
+been written, to see which tiles each would judge. Seed 51 added the most and
+was run in full. With the four draws before it, the 48 seeds of 15 to 62
+would have judged 348 of the 450 tiles, and 102 tiles, most of them over the
+SRAM columns and in the die's corners, were drawn by none. Judging every tile by sign-off's
+draws is therefore out of reach, and the coverage item stays open against
+sign-off (README, open items). The flow's own DRC of the 244 tiles that no
+draw judged, with the kit deck on each window, is in the record DRC of the
+windows that no sign-off draw judged. Over the whole die, the stage's query
+(the class of the one marker found) finds no V1 cut within 23 nm of a pin's
+own cut.

@@ -133,10 +133,15 @@ def run_deck(deck, gds_file):
     seconds = time.time() - start
     cpu_share = (usage.ru_utime + usage.ru_stime) / max(seconds, 0.001)
     code = os.waitstatus_to_exitcode(wait_status)
+    status = None
     if timed_out.is_set():
-        return f"time-out after {WINDOW_SECONDS} s", seconds, cpu_share
-    if code:
-        return f"exit code {code}", seconds, cpu_share
+        status = f"time-out after {WINDOW_SECONDS} s"
+    elif code:
+        status = f"exit code {code}"
+    with open(stem + ".status", "w") as stream:
+        stream.write((status or "ok") + "\n")
+    if status:
+        return status, seconds, cpu_share
     return None, seconds, cpu_share
 
 
@@ -146,11 +151,19 @@ def run_deck(deck, gds_file):
 
 # The kit deck writes M1.S.2 under a blank category name, so a blank name is
 # replaced by the rule that leads its description, as sign-off names it.
+# Two LIG rules come under a name that holds the rule twice and then its
+# description (LIG.SDT.S.8LIG.SDT.S.8 : ...), so such a name is cut back to
+# the rule.
 def rule_of(category):
     name = category.name().strip()
-    if name:
-        return name
-    return category.description.split(" : ")[0].strip()
+    if not name:
+        return category.description.split(" : ")[0].strip()
+    if " : " in name:
+        name = name.split(" : ")[0].strip()
+        half = len(name) // 2
+        if len(name) % 2 == 0 and name[:half] == name[half:]:
+            name = name[:half]
+    return name
 
 
 def marker_box(item):
@@ -218,6 +231,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--tile", dest="tiles", type=parse_tile, action="append")
+    parser.add_argument("--reuse", action="store_true")
     parser.add_argument("runs", nargs="+")
     arguments = parser.parse_args()
 
@@ -248,12 +262,28 @@ def main():
     # Clip
     window_folder = os.path.join(arguments.out, "windows")
     summary_file = os.path.join(arguments.out, "summary.txt")
-    shutil.rmtree(window_folder, ignore_errors=True)
     if os.path.exists(summary_file):
         os.remove(summary_file)
-    os.makedirs(window_folder)
-    print(f"drc_rest: {len(judged)} windows judged by sign-off, {len(tiles)} to run here", flush=True)
-    files = clip_windows(arguments.gds, tiles, window_folder)
+
+    # With --reuse, a window whose deck run ended well in an earlier run of
+    # the same GDS keeps its report, and only the rest are clipped and run.
+    files = {tile: os.path.join(window_folder, window_name(tile) + ".gds") for tile in tiles}
+    reused = set()
+    if arguments.reuse:
+        for tile in tiles:
+            stem = os.path.splitext(files[tile])[0]
+            if os.path.isfile(stem + ".lyrdb") and os.path.isfile(stem + ".status"):
+                with open(stem + ".status") as stream:
+                    if stream.read().strip() == "ok":
+                        reused.add(tile)
+    else:
+        shutil.rmtree(window_folder, ignore_errors=True)
+    os.makedirs(window_folder, exist_ok=True)
+    to_run = [tile for tile in tiles if tile not in reused]
+    print(f"drc_rest: {len(judged)} windows judged by sign-off, {len(tiles)} to judge here, "
+          f"{len(reused)} of them from an earlier run", flush=True)
+    if to_run:
+        clip_windows(arguments.gds, to_run, window_folder)
 
     # Kit deck, one window per job
     errors = []
@@ -261,13 +291,13 @@ def main():
     busiest = 0.0
     started = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {pool.submit(run_deck, arguments.deck, files[tile]): tile for tile in tiles}
+        futures = {pool.submit(run_deck, arguments.deck, files[tile]): tile for tile in to_run}
         for future in concurrent.futures.as_completed(futures):
             tile = futures[future]
             status, seconds, cpu_share = future.result()
             done += 1
             busiest = max(busiest, cpu_share)
-            print(f"  {window_name(tile)}  {seconds:6.1f} s  {cpu_share:4.2f} cores  {status or 'ok'}  ({done}/{len(tiles)})",
+            print(f"  {window_name(tile)}  {seconds:6.1f} s  {cpu_share:4.2f} cores  {status or 'ok'}  ({done}/{len(to_run)})",
                   flush=True)
             if status:
                 errors.append(f"{window_name(tile)}: {status}")
@@ -298,7 +328,8 @@ def main():
     lines.append("Sign-off drc runs:")
     lines.extend(run_lines)
     lines.append(f"judged by sign-off {len(judged):4d} of {len(every_tile)} windows")
-    lines.append(f"judged here        {len(tiles):4d} windows" + ("" if not arguments.tiles else f" (only the {len(asked)} asked)"))
+    lines.append(f"judged here        {len(tiles):4d} windows" + ("" if not arguments.tiles else f" (only the {len(asked)} asked)")
+                 + (f", {len(reused)} reports from an earlier run" if reused else ""))
     lines.append(f"left unjudged      {len(every_tile) - len(judged) - len(tiles):4d} windows")
     lines.append(f"run time           {(time.time() - started) / 60:6.1f} min at {arguments.jobs} jobs, "
                  f"at most {busiest:.2f} cores in one window")
