@@ -63,6 +63,8 @@ Run    Stage reached        Setup WNS (ps)  TNS (ps)    Hold (ps)    Overflow   
 46     global place, 1.1    -281.9 (21)     -2,783      -12.3        n/a         n/a         n/a     n/a         revision_field
 47     global route, 1.1    +5.5 (31)       0           +8.2         0           n/a         n/a     n/a         release_1_1
 48     global route, 1.1    +5.5 (32)       0           +8.2         0           n/a         n/a     n/a         release_1_1
+49     sign-off drc draw    n/a             n/a         n/a          n/a         0 (33)      n/a     n/a         release_1_0
+50     drc_rest, 1.0        n/a             n/a         n/a          n/a         0 (34)      n/a     n/a         drc_rest
 =====  ===================  ==============  ==========  ===========  ==========  ==========  ======  ==========  ======================================
 
 Notes: (1) after the first pass, stopped in the second. (2) func mode at FF;
@@ -122,7 +124,12 @@ row 41 in a checkout of 95306ce: SIGNOFF PASS, 29 passed. (30) seeds 11 and
 rows 41 and 43, 175 of the 450 windows judged. (31) release 1.1 at 7591ddf
 from an empty build folder in clone A, through global routing; the flow's
 figures. (32) the same commit in clone B: the fingerprints of global
-placement, placement, the tree and global routing equal those of clone A.
+placement, placement, the tree and global routing equal those of clone A. (33) `signoff run --only drc --seed 51` on the
+database of row 41: drc passes; with the draws of row 44, 206 of the 450
+windows judged. (34) `make drc_rest DRC_REST_JOBS=3` on the GDS of row 41
+with the five passed draws of rows 41, 43, 44 and 49: the kit deck on the
+other 244 windows, 0 findings, 22 ACTIVE.LUP.1 markers beyond the window
+halo not judged.
 
 Area is in um2 and counts standard cells and macros. The protocol model and
 testbench runs that changed the RTL are recorded in release_hold.

@@ -78,7 +78,7 @@ typical-only timing view, so their slacks are estimates.
 | SLVT share of cells | at most 25% | 11.36% (5,184 of 45,646) | `checks/vt_share.tcl` |
 | Signal layers | M1 to M7 | met | sign-off routing, `check_routed` |
 | Router violations | 0 | 0 in sign-off's routing check | sign-off routing |
-| DRC | no class beyond a stock block's | 0 markers in each of four draws, which judged 175 of the 450 windows | sign-off drc, runs/release_1_0.rst |
+| DRC | no class beyond a stock block's | 0 markers in each of five draws, which judged 206 of the 450 windows; the other 244 windows gave 0 findings in the kit deck | sign-off drc, `make drc_rest`, runs/release_1_0.rst |
 | V1 cuts within 23 nm of a pin's own cut | none | 0 over the whole die (99 before the route_cut stage) | route_cut stage query |
 | LVS | clean | pass | sign-off lvs |
 | Scan chains | 16, balanced, shift through every chain | 16 chains of 503 and 504, 51 lock-up latches, all shift | `checks/scan_shift.sh` |
@@ -125,8 +125,9 @@ The test command, which CI runs, is
 It runs the function checks of sign-off (lock, design, bench, coverage and
 mutants), the flow from synthesis through global placement with the
 floorplan and scan check, sign-off's early check of constraints and taps on the
-placed database, the four-state reset check, the SLVT share and the proofs of
-the surviving mutant.
+placed database, the four-state reset check, the SLVT share, the proofs of
+the surviving mutant, and `make drc_rest_case`, which must see the flow's own
+window DRC fail on a case with one M2 width error.
 
 Other targets:
 
@@ -140,6 +141,8 @@ Other targets:
 | `make checks` | the own checks alone: reset four-state, SLVT share, scan shift, clock report, floorplan and scan check, VDDA drop |
 | `make views_compare` | the models' port slacks against a sign-off run's, as a text table |
 | `make fingerprint`, `check_fingerprint` | the base fingerprint of a stage's database, and its comparison with the committed base |
+| `make drc_rest` | the kit's DRC deck on every window of a GDS that no passed sign-off drc draw judged (`DRC_REST_GDS`, `DRC_RUNS`) |
+| `make cell_counts` | cell counts, areas and utilization of the ECO database, with and without the spare cells |
 | `make layout_picture`, `congestion_map` | the floorplan picture and the global-route congestion map in `runs/` |
 | `make model`, `make proof` | the Murphi models of the drain and stop protocol (outside CI), and the SymbiYosys proofs of the packer's surviving mutant |
 
@@ -169,12 +172,16 @@ left on the die. `signoff/pending` has no row.
 
 Still open or thin:
 
-- DRC coverage: sign-off's drc judges 90 of the 450 windows of 10 um in a
-  draw, weighted to the logic bands. The draws on the release database
-  judged 175 of the 450 windows, with no marker beyond a stock
-  block's (runs/release_1_0.rst, section 6). Judging every window by further
-  draws needs some 30 more at about 80 core-minutes each, which were not
-  run, so the remaining windows are unjudged.
+- DRC coverage by sign-off: sign-off's drc judges 90 of the 450 windows of
+  10 um in a draw, weighted to the logic bands. Five draws on the 1.0 release
+  database judged 206 windows with no marker beyond a stock block's, and the
+  window lists of 48 further seeds showed that 102 windows, over the SRAM
+  columns and in the die's corners, are drawn by none of them. The other 244
+  windows were judged by the flow's own `make drc_rest`, which runs the kit's
+  deck on each window, with 0 findings beyond the classes that sign-off's
+  stock blocks carry and 22 ACTIVE.LUP.1 markers beyond the window halo left
+  unjudged (runs/drc_rest.rst). Sign-off has therefore not judged every
+  window, and the item stays open against it.
 - The route_cut stage of 95306ce checked its second round on no box; the
   same check by hand on its database passed, and 67df3ac corrects the stage.
   No build at 67df3ac has been run.
