@@ -186,6 +186,17 @@ signoff_run: $(FLOW_BUILD)/6_eco.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 	  --out $(BACKEND_SCRATCH)/signoff_full
 
+# The route_cut stage's search for V1 cuts beside a pin's own cut, on the
+# database of any stage from detailed routing on. Like the pictures it starts
+# no stage, so it can read a copied database.
+CUT_STAGE ?= 6_eco
+
+.PHONY: cut_query
+
+cut_query:
+	test -f $(FLOW_BUILD)/$(CUT_STAGE).odb
+	DATABASE=$(FLOW_BUILD)/$(CUT_STAGE).odb openroad -exit -no_init $(FLOW_SCRIPTS)/cut_query.tcl
+
 # ==============================================================================
 # DRC of the windows that no sign-off draw judged
 # ==============================================================================
