@@ -79,10 +79,22 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/finish.digest
 eco: $(FLOW_BUILD)/6_eco.gds
 
 $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/6_final.gds FLOW_FORCE
-	$(call flow_digest,$< $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/reports/5_route_drc.rpt $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/vt_repair.tcl $(FLOW_SCRIPTS)/mend_hold.tcl $(FLOW_SCRIPTS)/stream_gds.py,$(FLOW_KEYS))
+	$(call flow_digest,$< $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/reports/5_route_drc.rpt $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/vt_repair.tcl $(FLOW_SCRIPTS)/mend_hold.tcl $(FLOW_SCRIPTS)/stream_gds.py,$(FLOW_KEYS))
 
+# When the swaps are not enough, the ECO stage routes new and resized cells'
+# nets and leaves the check to eco_route.tcl, whose rounds each run in a
+# session of its own until one writes the stage's outputs.
 $(FLOW_BUILD)/6_eco.gds: $(FLOW_BUILD)/eco.digest
+	rm -f $@ $(FLOW_BUILD)/6_eco_routed.odb $(FLOW_BUILD)/6_eco_unchecked.odb $(FLOW_BUILD)/6_eco_route_state.tcl
 	$(call BACKEND_OPENROAD,eco,6_eco)
+	if [ ! -f $@ ]; then \
+	  test -f $(FLOW_BUILD)/6_eco_routed.odb || { echo "eco: neither an ECO database nor a routed one"; exit 1; }; \
+	  for round in 1 2 3; do \
+	    ECO_ROUTE_ROUND=$$round $(call BACKEND_OPENROAD,eco_route,6_eco_route_$$round) || exit 1; \
+	    if [ -f $@ ]; then exit 0; fi; \
+	  done; \
+	  echo "eco_route: no database after three rounds"; exit 1; \
+	fi
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.gds ;
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.gds ;

@@ -356,198 +356,6 @@ proc clear_pin_access {} {
 clear_pin_access
 detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
 
-# ==============================================================================
-# Check beside the nets routed again
-# ==============================================================================
-
-# The router reported no violation in the closure run, yet sign-off found six
-# corner-spacing markers, each between a net routed again and a held one
-# (run record, section ECO). The router's own checker, run on the layout as
-# it stands with the held nets still special, finds such markers too. It runs
-# on boxes 2 um wider than the nets routed again; a marker that names one of
-# them and a second net sends both back to the router with new guides (see
-# box_guides), and every other net stays held. At most three rounds.
-proc net_box {net} {
-  set x1 1e12; set y1 1e12; set x2 -1e12; set y2 -1e12
-  foreach shape [wire_shapes $net] {
-    lassign [lindex $shape 3] a b c d
-    set x1 [expr {min($x1, $a)}]; set y1 [expr {min($y1, $b)}]
-    set x2 [expr {max($x2, $c)}]; set y2 [expr {max($y2, $d)}]
-  }
-  if {$x2 < $x1} { return {} }
-  return [list [expr {int($x1) - 2000}] [expr {int($y1) - 2000}] [expr {int($x2) + 2000}] [expr {int($y2) + 2000}]]
-}
-
-# Boxes are merged while the merged box is no larger than the two apart,
-# since each check costs about 10 s and then grows with its area.
-proc merge_boxes {boxes} {
-  set merged 1
-  while {$merged} {
-    set merged 0
-    set out {}
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      set joined 0
-      for {set i 0} {$i < [llength $out]} {incr i} {
-        lassign [lindex $out $i] u1 v1 u2 v2
-        set union [expr {(double(max($x2, $u2)) - min($x1, $u1)) * (double(max($y2, $v2)) - min($y1, $v1))}]
-        set apart [expr {(double($x2) - $x1) * ($y2 - $y1) + (double($u2) - $u1) * ($v2 - $v1)}]
-        if {$union <= $apart} {
-          lset out $i [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
-          set joined 1
-          set merged 1
-          break
-        }
-      }
-      if {!$joined} { lappend out $box }
-    }
-    set boxes $out
-  }
-  return $boxes
-}
-
-# Returns the markers that name a net of routed and a second net, each as
-# {type layer nets}. A report that cannot be read stops the stage.
-proc check_beside {routed round} {
-  global build_dir
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach name $routed {
-    set box [net_box [$block findNet $name]]
-    if {[llength $box]} { lappend boxes $box }
-  }
-  set boxes [merge_boxes $boxes]
-  set found {}
-  set index 0
-  foreach box $boxes {
-    set file $build_dir/reports/6_eco_check_${round}_$index.rpt
-    file delete -force $file
-    drt::check_drc -box $box -output_file $file -marker_name eco_check_${round}_$index
-    set category [$block findMarkerCategory eco_check_${round}_$index]
-    if {$category eq "NULL"} { utl::error FLW 71 "router check wrote no markers for $box" }
-    set count [$category getMarkerCount]
-    set read 0
-    if {$count} {
-      if {![file exists $file]} { utl::error FLW 72 "router check wrote no report $file" }
-      set stream [open $file]
-      set text [read $stream]
-      close $stream
-      foreach {all type sources layer} [regexp -all -inline {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text] {
-        incr read
-        set nets {}
-        foreach source [regexp -all -inline {net:\S+} $sources] {
-          set name [string range $source 4 end]
-          set net [$block findNet $name]
-          if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-          if {$net eq "NULL"} { utl::error FLW 76 "$file names unknown net $name" }
-          lappend nets [$net getName]
-        }
-        set nets [lsort -unique $nets]
-        set ours [llength [lmap net $nets {if {$net in $routed} {set net} else continue}]]
-        if {$ours && [llength $nets] > 1} { lappend found [list $type $layer $nets] }
-      }
-      if {$read != $count} { utl::error FLW 73 "$file: $read of $count markers read" }
-    }
-    odb::dbMarkerCategory_destroy $category
-    incr index
-  }
-  utl::report "eco: round $round, [llength $boxes] check boxes, [llength $found] markers beside the nets routed again"
-  foreach marker $found { utl::report "eco: marker [lindex $marker 0] on [lindex $marker 1]: [lindex $marker 2]" }
-  return $found
-}
-
-# A net sent back to the router gets new guides: one box over its pins, one
-# global-route cell wider on each side, on M1 to M6. In the second run of
-# 27d5271 the router stopped with DRT-0218 on the guides that a net had kept
-# from the first round (six of its ten pins not covered), and a box that
-# holds every pin cannot leave one out. The box also gives the router more
-# room than the old guides, in which it had left the markers.
-proc box_guides {net} {
-  set block [ord::get_db_block]
-  set tech [[$block getDb] getTech]
-  # the global-route cell of this flow (GCELLGRID STEP 570 in the router log)
-  set step 570
-  set x1 1e12; set y1 1e12; set x2 -1e12; set y2 -1e12
-  set boxes {}
-  foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
-  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
-  foreach box $boxes {
-    set x1 [expr {min($x1, [$box xMin])}]; set y1 [expr {min($y1, [$box yMin])}]
-    set x2 [expr {max($x2, [$box xMax])}]; set y2 [expr {max($y2, [$box yMax])}]
-  }
-  if {$x2 < $x1} { utl::error FLW 77 "net [$net getName] has no pins to give guides" }
-  set die [$block getDieArea]
-  set x1 [expr {max([$die xMin], (int($x1) / $step - 1) * $step)}]
-  set y1 [expr {max([$die yMin], (int($y1) / $step - 1) * $step)}]
-  set x2 [expr {min([$die xMax], (int($x2) / $step + 2) * $step)}]
-  set y2 [expr {min([$die yMax], (int($y2) / $step + 2) * $step)}]
-  $net clearGuides
-  for {set level 1} {$level <= 6} {incr level} {
-    set layer [$tech findLayer M$level]
-    set above [$tech findLayer M[expr {$level + 1}]]
-    if {$level > 1} {
-      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
-    }
-    if {$level < 6} {
-      odb::dbGuide_create $net $layer $above [odb::new_Rect $x1 $y1 $x2 $y2] 0
-    }
-  }
-}
-
-set routed [dict keys $touched]
-for {set round 1} {1} {incr round} {
-  set markers [check_beside $routed $round]
-  if {![llength $markers]} break
-  if {$round > 3} {
-    utl::warn FLW 74 "[llength $markers] markers left beside the nets routed again after three rounds"
-    break
-  }
-  set again [lsort -unique [concat {*}[lmap marker $markers {lindex $marker 2}]]]
-  # Nets routed in the last round that the markers leave alone are held now.
-  foreach name $routed {
-    if {$name in $again} continue
-    set net [$block findNet $name]
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { hold_net $net }
-  }
-  # The wires of the round before are kept aside, detached, so that a round
-  # in which the router stops can be undone.
-  set kept [dict create]
-  foreach name $again {
-    set net [$block findNet $name]
-    if {[dict exists $held $name]} {
-      lassign [dict get $held $name] net wire
-      foreach special_wire [$net getSWires] { odb::dbSWire_destroy $special_wire }
-      $net clearSpecial
-      dict unset held $name
-    } else {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { $wire detach }
-    }
-    if {$wire ne "NULL"} { dict set kept $name $wire }
-    box_guides $net
-  }
-  utl::report "eco: round $round routes [llength $again] nets again: $again"
-  clear_pin_access
-  if {[catch {detailed_route -output_drc $build_dir/reports/6_eco_drc_$round.rpt -verbose 1} message]} {
-    # Undo the round: the nets get back the wires of the round before.
-    dict for {name wire} $kept {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      $wire attach $net
-    }
-    utl::warn FLW 78 "round $round: the router stopped ($message); [llength $markers] markers stay, with the wires of the round before"
-    break
-  }
-  # The kept wires go with a scratch net.
-  set index 0
-  dict for {name wire} $kept {
-    set scratch [odb::dbNet_create $block eco_scratch_${round}_[incr index]]
-    $wire attach $scratch
-    odb::dbNet_destroy $scratch
-  }
-  set routed $again
-}
-
 # Held nets back to plain nets with their own wires
 dict for {name pair} $held {
   lassign $pair net wire
@@ -563,20 +371,16 @@ check_placement -verbose
 check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt
 
 # ==============================================================================
-# ECO database, GDS and timing
+# Database for the route check
 # ==============================================================================
 
-write_db $build_dir/6_eco.odb
-write_def $build_dir/6_eco.def
-write_verilog $build_dir/6_eco.v
-file copy -force $::env(SDC_FILE) $build_dir/6_eco.sdc
-set ::env(STAGE) 6_eco
-exec $::env(PYTHON_EXE) [file join $scripts_dir stream_gds.py] >@ stdout 2>@ stderr
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/6_eco.spef
-read_spef -corner slow $build_dir/6_eco.spef
-read_spef -corner fast $build_dir/6_eco.spef
-set report_stage eco
-source [file join $scripts_dir timing_report.tcl]
+# The router sees the held nets as special wiring, to which it does not apply
+# every end-of-line and corner rule, and its own check in this session found
+# none of the 34 markers that sign-off found between routed and held nets on
+# the first 1.1 build. The database is therefore checked in fresh sessions by
+# eco_route.tcl, which routes again the nets of each new marker and writes the
+# stage's outputs.
+write_db $build_dir/6_eco_routed.odb
+set stream [open $build_dir/6_eco_routed_nets.tcl w]
+puts $stream [list set eco_nets [dict keys $touched]]
+close $stream
