@@ -963,7 +963,14 @@ routing the ``route_cut`` stage routes again every net with a V1 cut nearer
 than 23 nm to a V1 cut inside a cell pin (the kit's V1.S.2 corner rule, which
 the technology LEF that the router reads gives as 18 nm), with a V1
 obstruction round the pin cuts and every other net held. It then runs
-the ECO stage, which repairs timing on the routed database, and it writes the
+the ECO stage, which repairs timing on the routed database. Threshold-voltage
+swaps come first, since they move no cell and no wire. Where they fall short,
+the stage adds or resizes cells and routes their nets again with every other
+net held, and ``eco_route.tcl`` then runs the router's check in a fresh
+session on boxes round those nets, on the finish stage's database and on the
+new one. The nets of every marker between two nets that the first check did
+not find, and of every V1 cut beside a pin cut, are routed again, in at most
+three rounds of a session each. The flow then writes the
 views, runs the sign-off command on the ECO stage's output and then runs the
 project's own checks. Sign-off times each mode from its own constraint file,
 which holds ``test_mode`` and ``scan_en`` by case analysis. The flow repairs
