@@ -389,7 +389,9 @@ rows below are the cases that failed under that plan as first written. The
        orientation, and ``make check_fingerprint`` compares a rebuilt base
        with it.
      - ``flow: check_fingerprint``, which fails on a copy with one cell moved
-       by one site (record Base fingerprint).
+       by one site (record Base fingerprint). Two clones of release 1.1 gave
+       equal fingerprints of the ECO database, 722 entries (runs table,
+       row 55). Covered.
    * - 27
      - Spare scan flops failed the project's scan checks, which require every
        ``SDFH`` on a chain with its enable from ``scan_en``, and spares made
@@ -421,4 +423,5 @@ rows below are the cases that failed under that plan as first written. The
      - Spare gates and tie cells are dont_touch. Spare flops are placed FIXED
        only.
      - ``flow: cts`` of release 1.1 completed with the 138 spare flops in
-       place. The 1.2 clock connection is not yet made. Partly covered.
+       place, and the release build signed off with them (runs table, row
+       53). The 1.2 clock connection is not yet made. Partly covered.

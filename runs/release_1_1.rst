@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release_1_1.rst   Release 1.1 base: first builds and what is left
+.. release_1_1.rst   Release 1.1 base: builds, sign-off and repeat
 .. ============================================================================
 
 =====================
@@ -12,11 +12,9 @@ Release 1.1 base runs
 Release 1.1 adds the revision field (record Revision field), the spare-cell
 clusters (record Spare cells), the base fingerprint with the pinned thread
 count (record Base fingerprint), and a tree stage that chooses each SRAM
-pair's driver on the debug clock at SS alone. Its first builds ran from an
-empty build folder in two clean clones, through global routing. No 1.1
-database has been routed in detail yet, so release 1.1 has no sign-off run,
-no fingerprint of its ECO database and no DRC window count. The table below
-lists the commits and what each build reached.
+pair's driver on the debug clock at SS alone. The release build is clone A
+below, and clone B repeats its base. The table lists the commits and what
+each build reached.
 
 =======  =====================================  ====================================
 Commit   Run                                    Outcome
@@ -29,6 +27,17 @@ eaca344  to global route, clones A and B        power grid stopped: 5 pairs with
                                                 off the rail (PSM-0039, PSM-0069)
 f6cec6b  to global route, clones A and B        the same stop, pairs one row high
 7591ddf  to global route, clones A and B        both reached global route
+c1f0e41  ``make signoff``, clone A, empty       SIGNOFF FAIL: routing (34 router
+         build folder                           markers) and drc (3 markers), all
+                                                beside nets that the ECO stage routed
+                                                again (section 5)
+618e0a6  ``make signoff``, clone A, reusing     SIGNOFF PASS, 28 passed; every own
+         the stages through fill of c1f0e41     check passed (section 6)
+         (same inputs)
+c1f0e41  clone B, empty build folder, through   detailed routing as in clone A; the
+         detailed routing                       route_cut run was stopped by the
+                                                memory guard and run again
+618e0a6  clone B, route_cut to the ECO stage    fingerprint equal to clone A's
 =======  =====================================  ====================================
 
 2 Revision tie cells
@@ -61,8 +70,15 @@ checks of the debug clock at SS, as the clock report defines it. Straight
 after the tree of 7591ddf the pairs were 21.4 to 32.1 ps ahead of their write
 registers, against 20 to 40 ps, with four trim buffers and five drivers given
 another cell. In 1.0 the tree stage had left one pair at 16.5 to 19.4 ps by
-the ECO stage's measure. The offsets after routing and the ECO stage are not
-yet measured for 1.1.
+the ECO stage's measure. After routing, the ECO stage's measure on the
+extracted wires put four pairs under its 21 ps floor (clock_sram_7 at 14.0
+to 15.1 ps, clock_sram_0 at 17.7 to 20.2 ps, clock_sram_3 and clock_sram_1
+near 18 ps), so it swapped the drivers of pairs 1, 3 and 7 to SLVT
+(clock_sram_0 already was). The tree stage reads the tree's estimated wires,
+and the routed clock and write-data wires took 4 to 9 ps off each pair, so
+the ECO stage still trims, against the aim of the release 1.1 issue. The
+clock report on the ECO database gives 21.2 to 34.1 ps for the twenty
+SRAMs, against 20 to 40 ps.
 
 ======================  ======================  ======================
 Driver                  Cell                    Ahead of writers (ps)
@@ -98,8 +114,89 @@ The 1.0 build gave +5.5 ps and +8.1 ps at global route (runs table, row 25).
 The tree stage completed with the 138 spare flops placed FIXED and free of
 dont_touch (design review, row 29).
 
-5 Repeat
+5 ECO stage and its route check
+===============================
+
+Detailed routing of clone A converged to 0 violations, and the route_cut
+stage routed 101, 8 and 3 nets in three rounds until no crowded cut and no
+new marker was left. The ECO stage found setup +13.4 ps at SS and hold
+-6.8 ps at FF on the two scan-in port paths, and five pins over the 320 ps
+slew limit. Nine threshold-voltage swaps brought hold to +0.7 ps, below the
+stage's 3 ps floor, and left the slews, so the stage took its buffer path:
+12 cells added or resized and 962 nets routed again with every other net
+held as special wiring.
+
+Sign-off of that database (c1f0e41) failed routing with 34 router markers
+(corner spacing on M2 to M4, end-of-line keep-out and end-of-line spacing on
+M3 and M4) and drc with one M3.S.6 and two M4.S.2 markers at the same
+places. A wire compare of the finish and ECO databases showed that every
+marker lies between a net that the ECO stage routed again and a neighbour.
+The stage's own check, in the session of the route, had found none:
+
+.. code-block:: text
+
+   eco: round 1, 8 check boxes, 0 markers beside the nets routed again
+
+``eco_route.tcl`` (618e0a6) now checks in a fresh session, on the finish
+database and on the ECO database, boxes 2 um round the nets routed again,
+and routes the nets of every new marker between nets and of every crowded V1
+cut in rounds of their own. Run on the first ECO database and stopped before
+routing, it found the same pairs that sign-off named, and the crowded cut that
+``make cut_query`` finds. In the release build:
+
+.. code-block:: text
+
+   eco_route: finish stage 49 markers between nets, 417 on one net; ECO stage 87 and 411, 39 new, 1 crowded cuts
+   eco_route: round 1, 0 crowded cuts, 56 markers between nets, 425 on one net (finish stage: 49 and 417), 8 new
+   eco_route: round 2, 0 crowded cuts, 48 markers between nets, 425 on one net (finish stage: 49 and 417), 0 new
+   timing: setup WNS 12.3 ps, TNS 0.0 ps at SS; hold WNS 5.1 ps, TNS 0.0 ps at FF
+
+``make cut_query`` passes on the ECO database (141,265 routed V1 cuts, 33,061
+pin cuts). Markers on one net alone went from 417 to 425 in the router's
+check and are left to sign-off, whose routing check passed.
+
+6 Sign-off
+==========
+
+``make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record`` at 618e0a6 in
+clone A, whose stages through fill have the same inputs as at c1f0e41 and
+were reused, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS jonquil_ccu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed. The figures are in the README's release 1.1 table.
+Against the first 1.1 sign-off the route check cost 0.2 ps of func setup
+at SS (+9.1 to +8.9 ps) and gained 0.9 ps of shift hold at FF (+0.2 to
++1.1 ps). Shift hold at FF is 0.3 ps under 1.0's +1.4 ps (+1.7 ps in the 1.0
+release check). In the first 1.1 sign-off the worst path was the scan-in port
+path scan_in[15] to u_regs.timeout[446] (SI), through two repeaters already
+RVT. The ECO stage's merged-mode measure read its scan-in paths about 5 ps
+better than sign-off's shift view at FF, so its 5 ps hold target did not act
+on that path. Why the two measures differ was not found.
+
+The release check ``signoff run signoff/jonquil_ccu.toml --release`` on this
+database, in clone A with the lock folder beside it, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS jonquil_ccu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+7 Repeat
 ========
+
+Clone B built c1f0e41 from an empty build folder through detailed routing,
+and 618e0a6 from the route_cut stage on. ``make fingerprint`` in both clones
+and ``flow/scripts/fingerprint_check.py`` gave:
+
+.. code-block:: text
+
+   FINGERPRINT MATCH 722 entries equal the base
+
+The fingerprint of clone A is committed as ``flow/base/jonquil_ccu.fingerprint``.
+The earlier repeats of 7591ddf are below.
+
 
 Both clones built 7591ddf from empty build folders with the thread count
 pinned at 8. ``make fingerprint FINGERPRINT_STAGE=X`` in each clone and
@@ -113,14 +210,14 @@ that both reached:
    4_cts         FINGERPRINT MATCH 715 entries equal the base
    5_1_grt       FINGERPRINT MATCH 715 entries equal the base
 
-Detailed routing, the route_cut stage, fill and the ECO stage have not yet
-been repeated, so the fingerprint of the ECO database is neither committed
-nor shown to repeat.
+8 Not run and open
+==================
 
-6 Not yet run
-=============
-
-Detailed routing and every later stage of 1.1, its sign-off run, the release
-check, the DRC draws over its windows, the scan shift check on a 1.1
-database, LVS with the spares' tie nets and open outputs, and the committed
-fingerprint with ``make check_fingerprint`` against a rebuilt base.
+- DRC windows: sign-off's default draw judged 90 of the 450 windows of the
+  1.1 GDS. Further draws and ``make drc_rest`` on the other windows were not
+  run, so 360 windows of 1.1 are unjudged.
+- No ``make signoff`` ran at 618e0a6 from an empty build folder in one go.
+  Each stage of the release database ran from an empty folder at c1f0e41 or
+  at 618e0a6 with equal stage inputs, and clone B repeated it.
+- The SRAM pairs are still trimmed in the ECO stage (section 3).
+- Shift hold at FF is 0.3 ps worse than in 1.0 (section 6).

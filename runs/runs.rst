@@ -65,6 +65,11 @@ Run    Stage reached        Setup WNS (ps)  TNS (ps)    Hold (ps)    Overflow   
 48     global route, 1.1    +5.5 (32)       0           +8.2         0           n/a         n/a     n/a         release_1_1
 49     sign-off drc draw    n/a             n/a         n/a          n/a         0 (33)      n/a     n/a         release_1_0
 50     drc_rest, 1.0        n/a             n/a         n/a          n/a         0 (34)      n/a     n/a         drc_rest
+51     sign-off, 1.1        +9.1 (35)       0           +0.2         0           3           21,632  47,131      release_1_1
+52     ECO route check      n/a             n/a         n/a          n/a         n/a (36)    n/a     n/a         release_1_1
+53     sign-off, 1.1        +8.9 (37)       0           +1.1         0           0           21,632  47,131      release_1_1
+54     release check, 1.1   +8.9 (38)       0           +1.1         0           0           21,632  47,131      release_1_1
+55     base repeat, 1.1     n/a (39)        n/a         n/a          n/a         n/a         n/a     n/a         release_1_1
 =====  ===================  ==============  ==========  ===========  ==========  ==========  ======  ==========  ======================================
 
 Notes: (1) after the first pass, stopped in the second. (2) func mode at FF;
@@ -129,7 +134,19 @@ database of row 41: drc passes; with the draws of row 44, 206 of the 450
 windows judged. (34) `make drc_rest DRC_REST_JOBS=3` on the GDS of row 41
 with the five passed draws of rows 41, 43, 44 and 49: the kit deck on the
 other 244 windows, 0 findings, 22 ACTIVE.LUP.1 markers beyond the window
-halo not judged.
+halo not judged. (35) `make signoff NUM_CORES=8 THREADS=8
+SIGNOFF_FLAGS=--record` at c1f0e41 in clone A from an empty build folder:
+SIGNOFF FAIL, 26 passed, routing (34 router markers) and drc (3 markers)
+failed beside nets that the ECO stage routed again; shift mode at FF. (36)
+eco_route.tcl, stopped before routing, on the ECO database of row 51: 36 new
+markers between nets and 1 crowded cut. (37) `make signoff NUM_CORES=8
+THREADS=8 SIGNOFF_FLAGS=--record` at 618e0a6 in clone A, reusing the stages
+through fill of row 51: SIGNOFF PASS, 28 passed, every own check passed;
+shift mode at FF; the DRC column counts the default draw of 90 windows.
+(38) `signoff run --release` on the database of row 53 in clone A with the
+lock folder beside it: SIGNOFF PASS, 29 passed. (39) clone B, c1f0e41 from
+an empty build folder through detailed routing and 618e0a6 from route_cut:
+fingerprint of the ECO database equal to row 53's, 722 entries.
 
 Area is in um2 and counts standard cells and macros. The protocol model and
 testbench runs that changed the RTL are recorded in release_hold.

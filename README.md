@@ -87,28 +87,80 @@ typical-only timing view, so their slacks are estimates.
 | Line and branch coverage | 90% | 99.7% and 99.3% | sign-off coverage |
 | Power at SS on the workload | (reported) | 165.3 mW | sign-off power |
 
-`runs/signoff.csv` holds sign-off's record of the build of 95306ce.
+`runs/release_1_0_signoff.csv` holds sign-off's record of the build of 95306ce.
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 is a new base for metal-only changes, on the outline, pins,
 macro places, clocks and targets of 1.0. It adds a revision field whose
 `ID[7:0]` comes from eight tie-cell pairs (`ID` reads 0x4A430200; an RTL
 change after the freeze, doc/specification.rst, section 4.5), 69 spare-cell
-clusters placed after scan stitching (2.5% of the standard-cell area,
-runs/spare_cells.rst), a tree stage that chooses the SRAM pair drivers on the
-debug clock at SS alone, and a base fingerprint of the ECO database with the
-flow's thread count pinned at 8 (`make fingerprint`, `make
-check_fingerprint`, runs/base_fingerprint.rst). The function checks of
-sign-off pass on it in CI.
+clusters placed after scan stitching (runs/spare_cells.rst), a tree stage
+that chooses the SRAM pair drivers on the debug clock at SS alone, a base
+fingerprint of the ECO database with the flow's thread count pinned at 8,
+and a route check of the ECO stage's buffer path in fresh sessions
+(`eco_route.tcl`), which the first 1.1 sign-off called for
+(runs/release_1_1.rst, section 5).
 
-Two clean builds of 7591ddf reached global routing with equal fingerprints
-at global placement, placement, the tree and global routing; after the tree
-the SRAM pairs were 21.4 to 32.1 ps ahead of their writers, and global
-routing left +5.5 ps of setup at SS and +8.2 ps of hold at FF
-(runs/release_1_1.rst). No 1.1 database has been routed in detail, so
-release 1.1 has no sign-off run, no committed fingerprint and no DRC window
-count yet.
+- Build of the figures below: `make signoff NUM_CORES=8 THREADS=8
+  SIGNOFF_FLAGS=--record` at **618e0a6** in clone A, reusing its stages
+  through fill, which ran from an empty build folder at c1f0e41 with the same
+  inputs (runs/runs.rst, row 53). Verdict: `SIGNOFF PASS jonquil_ccu: 28
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+  and every own check passed.
+- Base repeat: clone B rebuilt the base from an empty build folder, and
+  `flow/scripts/fingerprint_check.py` gave `FINGERPRINT MATCH 722 entries
+  equal the base`. The fingerprint is committed as
+  `flow/base/jonquil_ccu.fingerprint` (`make check_fingerprint`).
+- Release check: `signoff run signoff/jonquil_ccu.toml --release` on that
+  database, in clone A with the lock folder beside it: `SIGNOFF PASS
+  jonquil_ccu: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults` (row 54).
+- To build release 1.1: `git checkout 618e0a6 && make signoff NUM_CORES=8
+  THREADS=8`. The stages from synthesis through fill took 1 hour 23 minutes
+  in clone A on 8 threads of a 15-core machine, the ECO stage with its route
+  check 34 minutes, and the views, sign-off and own checks 27 minutes, with
+  clone B beside it.
+
+| Target (specification) | Limit | 1.1 measured | Run |
+|---|---|---|---|
+| Sustained dump throughput | 1000 slices per kcycle | 1000 | sign-off bench (workload) |
+| Stop acknowledge to next stop request | at most 4 cycles | 3 | sign-off bench (workload) |
+| Cells | sign-off allows 61,500 | 40,315 after synthesis; 47,131 placed with spares, 45,820 without, fill and taps not counted | sign-off size, `make cell_counts` |
+| Outline | die area 43,700 to 43,800 um2 | 43,782 um2; 52.07% utilization with spares, 51.69% without | sign-off goals, `make cell_counts` |
+| Setup, func, 909 ps, 5% OCV | WNS >= 0 | +8.9 ps SS, +96.9 ps TT, +147.0 ps FF | sign-off slack |
+| Hold, func | WNS >= 0 | +19.9 ps SS, +13.7 ps TT, +5.1 ps FF | sign-off slack |
+| Setup, shift, 10 ns | WNS >= 0 | +4,718.9 ps SS, +4,781.6 ps TT, +4,777.3 ps FF | sign-off slack |
+| Hold, shift | WNS >= 0 | +13.3 ps SS, +11.1 ps TT, +1.1 ps FF | sign-off slack |
+| Debug clock insertion at SS | 350 ps | 289.5 ps mean, 302.5 ps latest | `make clock_report_final` |
+| Skew among registers at SS | 80 ps | 28.3 ps | `make clock_report_final` |
+| Port registers from the mean arrival | 45 ps | -10.9 to +10.6 ps; `dbg_clk_out` -4.6 ps | `make clock_report_final` |
+| SRAM clock ahead of its write registers | 20 to 40 ps | 21.2 to 34.1 ps (21.4 to 32.1 ps after the tree) | `make clock_report_final`, tree log |
+| Clock slew, port skew, electrical limits | sign-off's limits | met | sign-off clocks, electrical |
+| Static drop, VDD and VSS | 3% | 1.38% and 2.19% | sign-off ir |
+| Static drop, VDDA | 2% | 0.56% (3.5 mV) | `checks/vdda_drop.py` |
+| SLVT share of cells | at most 25% | 10.61% (4,981 of 46,953) | `checks/vt_share.tcl` |
+| Router violations | 0 | 0 | sign-off routing |
+| DRC | no class beyond a stock block's | 0 markers in the default draw, 90 of 450 windows; the other 360 not judged | sign-off drc |
+| V1 cuts within 23 nm of a pin's own cut | none | 0 over the whole die | `make cut_query` |
+| LVS | clean | pass | sign-off lvs |
+| Scan chains | 16, balanced, shift through every chain | 16 chains of 503 and 504, 36 lock-up latches, all shift; 138 spare flops unscanned by design | `checks/scan_shift.sh`, `check_routed` |
+| Control outputs after reset, four-state | no X | pass | `checks/reset_xcheck.sh` |
+| Mutants, coverage | as 1.0 | 30 of 30, 19 of 20; 99.7% lines, 99.3% branches | sign-off mutants, coverage |
+| Power at SS on the workload | (reported) | 165.2 mW | sign-off power |
+
+Spare cells: 69 clusters of 19 cells, 1,311 cells and 159.0 um2 (2.49% of
+the standard-cell area without taps), every logic cell within 22.1 um of a
+cluster (7.7 um mean), in the north (16), west (3) and south (17) bands and
+between the SRAM rows (33) (runs/spare_cells.rst). `runs/signoff.csv` holds
+sign-off's record of the 1.1 build, and `runs/release_1_0_signoff.csv` that
+of 1.0.
+
+Against 1.0, func hold at FF is +5.1 ps against +5.4 ps and shift hold at FF
++1.1 ps against +1.4 ps (+1.7 ps in the 1.0 release check). Both are worse,
+by 0.3 ps, on scan-in and port paths that the ECO stage reads some 5 ps
+better than sign-off does, so its hold target did not take them
+(runs/release_1_1.rst, section 6).
 
 ## Using the repository
 
@@ -143,6 +195,7 @@ Other targets:
 | `make fingerprint`, `check_fingerprint` | the base fingerprint of a stage's database, and its comparison with the committed base |
 | `make drc_rest` | the kit's DRC deck on every window of a GDS that no passed sign-off drc draw judged (`DRC_REST_GDS`, `DRC_RUNS`) |
 | `make cell_counts` | cell counts, areas and utilization of the ECO database, with and without the spare cells |
+| `make cut_query` | the route_cut stage's search for V1 cuts beside a pin's own cut, on the database of `CUT_STAGE` (6_eco by default) |
 | `make layout_picture`, `congestion_map` | the floorplan picture and the global-route congestion map in `runs/` |
 | `make model`, `make proof` | the Murphi models of the drain and stop protocol (outside CI), and the SymbiYosys proofs of the packer's surviving mutant |
 
@@ -189,14 +242,25 @@ Still open or thin:
   u_regs.timeout[217]; both of its cells are already RVT.
 - 422 of the 1,480 SRAM inputs are still reached through a hold buffer in the
   1.0 netlist, against the plan's aim of none (design review, row 8).
-- The buffer path of the ECO stage, not used by 1.0, routes again inside one
-  session after a check, the pattern that stopped the route_cut stage with
-  DRT-0218; it is not corrected.
+- The buffer path of the ECO stage, not used by 1.0, routed again inside one
+  session after a check. Since 618e0a6 each route of its check runs in a
+  session of its own (release 1.1).
 - The mutant survivor stays counted by sign-off (19 of 20 control mutants);
   the proof assumes what the sequencer guarantees about unload starts
   instead of proving it.
 
-Open for release 1.1: detailed routing and every later stage, sign-off and
-the release check, the DRC draws, the scan shift check and LVS with the
-spares, the committed fingerprint of the ECO database and its repeat beyond
-global routing, and the design review rows of the 1.2 change.
+Open for release 1.1:
+
+- DRC coverage: the default draw judged 90 of the 450 windows of the 1.1
+  GDS, with 0 markers. No further draw and no `make drc_rest` ran on it, so
+  360 windows are unjudged.
+- No single `make signoff` at 618e0a6 from an empty build folder: the stages
+  through fill ran at c1f0e41, whose inputs to them are the same.
+- The ECO stage still trims SRAM pair drivers (three swaps to SLVT), because
+  routing takes 4 to 9 ps off the offsets that the tree stage sets.
+- Func and shift hold at FF are each 0.3 ps worse than in 1.0, and the
+  5 ps gap between the ECO stage's measure and sign-off's on scan-in paths is
+  not explained.
+- The layout picture is still that of 1.0.
+- The design review rows that rest on the `RELEASE_DONE` flag of 1.2 are not
+  implemented.
