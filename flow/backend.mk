@@ -225,20 +225,22 @@ DRC_REST_OUT   ?= $(FLOW_BUILD)/drc_rest
 DRC_REST_TILES ?=
 DRC_REST_REUSE ?=
 DRC_DECK        = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+# Python with the klayout module, which CI's empty environment does not name
+DRC_PYTHON     ?= $(or $(PYTHON_EXE),python3)
 DRC_CASE_DIR    = $(BACKEND_SCRATCH)/drc_rest_case
 
 .PHONY: drc_rest drc_rest_case
 
 drc_rest:
-	$(PYTHON_EXE) $(FLOW_SCRIPTS)/drc_rest.py --gds $(DRC_REST_GDS) --deck $(DRC_DECK) \
+	$(DRC_PYTHON) $(FLOW_SCRIPTS)/drc_rest.py --gds $(DRC_REST_GDS) --deck $(DRC_DECK) \
 	  --out $(DRC_REST_OUT) --jobs $(DRC_REST_JOBS) $(if $(DRC_REST_REUSE),--reuse) $(foreach tile,$(DRC_REST_TILES),--tile $(tile)) $(DRC_RUNS)
 
 # The case must fail with exactly the finding that it was built with
 drc_rest_case:
 	rm -rf $(DRC_CASE_DIR)
 	mkdir -p $(DRC_CASE_DIR)
-	$(PYTHON_EXE) $(FLOW_ROOT)/tests/cases/drc_rest_case.py $(DRC_CASE_DIR)
-	if $(PYTHON_EXE) $(FLOW_SCRIPTS)/drc_rest.py --gds $(DRC_CASE_DIR)/case.gds --deck $(DRC_DECK) \
+	$(DRC_PYTHON) $(FLOW_ROOT)/tests/cases/drc_rest_case.py $(DRC_CASE_DIR)
+	if $(DRC_PYTHON) $(FLOW_SCRIPTS)/drc_rest.py --gds $(DRC_CASE_DIR)/case.gds --deck $(DRC_DECK) \
 	     --out $(DRC_CASE_DIR)/drc_rest --jobs 1 --tile 0,0 --tile 1,0 $(DRC_CASE_DIR)/run \
 	     > $(DRC_CASE_DIR)/drc_rest.log 2>&1; then \
 	  echo "FAIL drc_rest_case: drc_rest passed a window with an M2 width error"; exit 1; \
