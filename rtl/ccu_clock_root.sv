@@ -11,11 +11,13 @@ module ccu_clock_root (
   input  logic scan_clk,
   input  logic test_mode,
   input  logic ccu_rst_n,
+  input  logic lost_ack,
   output logic dbg_clock,
   output logic dbg_reset_n,
   output logic apb_clock,
   output logic apb_cold_reset_n,
-  output logic gate_enable
+  output logic gate_enable,
+  output logic lost_request
 );
 
   localparam int LOCK_CYCLES = 16;
@@ -25,6 +27,11 @@ module ccu_clock_root (
   logic       lock_seen;
   logic       close_seen;
   logic [3:0] lock_count;
+  logic       lock_held;
+  logic       lock_drop;
+  logic       ack_seen;
+  logic       lost_pending;
+  logic       lost_launch;
   logic       gated_clock;
 
   // --------------------------------------------------------------------------
@@ -60,6 +67,35 @@ module ccu_clock_root (
       gate_enable <= 1'b1;
     end else begin
       lock_count <= lock_count + 4'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lock loss request to the APB side
+  // --------------------------------------------------------------------------
+
+  // A drop of lock that the filter sees while no PLL reset is announced is a
+  // loss of lock, however short. It is held as a four-phase request until the
+  // APB side acknowledges it, and a drop during a handshake waits as pending.
+  ccu_sync u_lost_ack_sync (
+    .clock    (pll_clock),
+    .reset_n  (filter_reset_n),
+    .data_in  (lost_ack),
+    .data_out (ack_seen)
+  );
+
+  assign lock_drop   = lock_held & ~lock_seen & ~close_seen;
+  assign lost_launch = ~lost_request & ~ack_seen & (lost_pending | lock_drop);
+
+  always_ff @(posedge pll_clock or negedge filter_reset_n) begin
+    if (!filter_reset_n) begin
+      lock_held    <= 1'b0;
+      lost_pending <= 1'b0;
+      lost_request <= 1'b0;
+    end else begin
+      lock_held    <= lock_seen;
+      lost_pending <= (lost_pending | lock_drop) & ~lost_launch;
+      lost_request <= lost_launch | (lost_request & ~ack_seen);
     end
   end
 

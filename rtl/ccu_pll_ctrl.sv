@@ -13,6 +13,8 @@ module ccu_pll_ctrl (
   input  logic [11:0] write_config,
   input  logic        write_lost,
   input  logic        pll_lock,
+  input  logic        lost_request,
+  output logic        lost_ack,
   output logic        pll_reset,
   output logic [11:0] pll_config,
   output logic        gate_close,
@@ -28,8 +30,12 @@ module ccu_pll_ctrl (
   logic [11:0] config_bits;
   logic [2:0]  delay_count;
   logic        reset_pin;
+  logic [11:0] config_pin;
   logic        lock_previous;
   logic        lock_fall;
+  logic        lost_seen;
+  logic        lost_previous;
+  logic        lost_rise;
   logic        lost_clear;
 
   // --------------------------------------------------------------------------
@@ -78,8 +84,17 @@ module ccu_pll_ctrl (
   // PLL pins
   // --------------------------------------------------------------------------
 
+  // A CFG write in the RESET_DELAY cycles before the reset pin rises is
+  // stored at once but reaches the control pins only once the pin is high.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      config_pin <= '0;
+    else if (reset_pin)
+      config_pin <= config_bits;
+  end
+
   assign pll_reset  = reset_pin | test_mode;
-  assign pll_config = config_bits & {12{~test_mode}};
+  assign pll_config = config_pin & {12{~test_mode}};
 
   // --------------------------------------------------------------------------
   // LOCK and LOCK_LOST
@@ -92,21 +107,36 @@ module ccu_pll_ctrl (
     .data_out (lock)
   );
 
+  // A drop of lock shorter than an APB period is caught by the lock filter,
+  // which holds its request until this side acknowledges it.
+  ccu_sync u_lost_sync (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (lost_request),
+    .data_out (lost_seen)
+  );
+
+  assign lost_ack = lost_seen;
+
   always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n)
+    if (!reset_n) begin
       lock_previous <= 1'b0;
-    else
+      lost_previous <= 1'b0;
+    end else begin
       lock_previous <= lock;
+      lost_previous <= lost_seen;
+    end
   end
 
   assign lock_fall  = lock_previous & ~lock & ~reset_bit;
+  assign lost_rise  = lost_seen & ~lost_previous;
   assign lost_clear = status_write & write_lost;
 
   // LOCK_LOST belongs to the APB side and survives ccu_rst_n.
   always_ff @(posedge clock) begin
     if (!apb_presetn)
       lock_lost <= 1'b0;
-    else if (lock_fall)
+    else if (lock_fall || lost_rise)
       lock_lost <= 1'b1;
     else if (lost_clear)
       lock_lost <= 1'b0;

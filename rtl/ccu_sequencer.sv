@@ -54,6 +54,7 @@ module ccu_sequencer (
   // --------------------------------------------------------------------------
 
   logic [2:0]   state_next;
+  logic         idle_last;
   logic         in_freeze;
   logic         start_freeze;
   logic         release_now;
@@ -165,7 +166,10 @@ module ccu_sequencer (
   // Triggers
   assign start_freeze = (watchdog_trigger | firmware_trigger) & (|dom_enable);
 
-  assign missed_watchdog = watchdog_trigger & (state != IDLE);
+  // The watchdog registers its hang one cycle after the condition rises, so a
+  // hang that reaches the sequencer in the first cycle after IDLE rose while
+  // it was IDLE. It joins that freeze and is not logged as missed.
+  assign missed_watchdog = watchdog_trigger & (state != IDLE) & ~idle_last;
   assign missed_firmware = firmware_trigger & (state != IDLE);
 
   // Release decision
@@ -222,12 +226,14 @@ module ccu_sequencer (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       state           <= IDLE;
+      idle_last       <= 1'b1;
       dump_start      <= 1'b0;
       dump_busy       <= 1'b0;
       captured        <= 1'b0;
       release_pending <= 1'b0;
     end else begin
       state           <= state_next;
+      idle_last       <= (state == IDLE);
       dump_start      <= enter_unload;
       dump_busy       <= enter_unload | (dump_busy & ~dump_done);
       captured        <= (state == UNLOAD) & (captured | captures_done);

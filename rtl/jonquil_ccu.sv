@@ -69,6 +69,8 @@ module jonquil_ccu #(
   logic [31:0]   pll_ctrl_value;
   logic          pll_lock_seen;
   logic          pll_lock_lost;
+  logic          lock_lost_request;
+  logic          lock_lost_ack;
   logic [4:0]    irq_status;
   logic [4:0]    irq_enable;
   logic [3:0]    irq_causes;
@@ -146,7 +148,9 @@ module jonquil_ccu #(
     .dbg_reset_n      (dbg_reset_n),
     .apb_clock        (apb_clock),
     .apb_cold_reset_n (apb_cold_reset_n),
-    .gate_enable      (gate_enable)
+    .gate_enable      (gate_enable),
+    .lost_ack         (lock_lost_ack),
+    .lost_request     (lock_lost_request)
   );
 
   assign dbg_clk_out = dbg_clock;
@@ -166,6 +170,8 @@ module jonquil_ccu #(
     .write_config (apb_pwdata[11:0]),
     .write_lost   (apb_pwdata[1]),
     .pll_lock     (pll_lock),
+    .lost_request (lock_lost_request),
+    .lost_ack     (lock_lost_ack),
     .pll_reset    (pll_reset),
     .pll_config   (pll_config),
     .gate_close   (gate_close),
