@@ -30,7 +30,7 @@ package ccu_ref_model;
   // ==========================================================================
 
   localparam logic [15:0] ID_BLOCK_CODE    = 16'h4A43;
-  localparam logic [7:0]  ID_BASE_RELEASE  = 8'h02;
+  localparam logic [7:0]  ID_BASE_RELEASE  = 8'h03;
   localparam logic [7:0]  ID_METAL_RELEASE = 8'h00;
   localparam logic [31:0] ID_VALUE         = {ID_BLOCK_CODE, ID_BASE_RELEASE, ID_METAL_RELEASE};
 

@@ -36,7 +36,7 @@ module ccu_apb (
 );
 
   localparam logic [15:0] BLOCK_CODE    = 16'h4A43;
-  localparam logic [7:0]  BASE_RELEASE  = 8'h02;
+  localparam logic [7:0]  BASE_RELEASE  = 8'h03;
   localparam logic [7:0]  METAL_RELEASE = 8'h00;
   localparam int          WAIT_LIMIT    = 64;
 

@@ -75,6 +75,11 @@ reason = "The stored PLL reset bit, which synthesis names after its output gate_
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_clock_root.lost_request*", "u_pll_ctrl.u_lost_sync.data_out*"]
+reason = "Four-phase request and acknowledge of a loss of lock between the lock filter on the PLL output and LOCK_LOST on the APB clock."
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_clock_root.gate_enable*", "u_clock_root.u_dbg_reset.synced*"]
 reason = "Root gate and debug reset levels, which give DBG_UP on the APB side."
 
