@@ -377,9 +377,10 @@ The debug clock is brought up after a cold reset as follows.
 
 1. Release ``apb_presetn`` and ``ccu_rst_n``, with ``test_mode`` and
    ``scan_en`` at 0.
-2. Read ``ID`` and check that it is 0x4A430200.
-3. Write ``PLL_CTRL`` with ``RESET`` at 1 and ``CFG`` set to the value that
-   the PLL data sheet gives for 1.1 GHz from the 100 MHz reference.
+2. Read ``ID`` and check that it is 0x4A430300.
+3. Write ``PLL_CTRL`` with ``RESET`` at 1 and ``CFG`` as the PLL requires. The
+   block passes it to the PLL's control pins unchanged, and its own function
+   does not depend on it.
 4. Write ``PLL_CTRL`` with ``RESET`` at 0. ``CFG`` keeps its value.
 5. Poll ``PLL_STATUS`` until ``DBG_UP`` is 1.
 6. Write ``IRQ_ENABLE`` with the causes that firmware handles.

@@ -77,11 +77,13 @@ Every request and acknowledge is registered at its pin inside the block.
 - A domain whose ``DOM_ENABLE`` bit is 0 gets no request, and its acknowledges
   are ignored at every step.
 
-The stop acknowledge of a domain is registered at its pin, the next stop
-request is decided in the following cycle and registered at its pin in the
-cycle after. A stop request that a stop acknowledge releases therefore rises at
-its pin at the third rising edge of ``dbg_clk`` after the edge that first
-samples the acknowledge high at its pin. The specification allows four.
+A stop acknowledge is sampled by its pin register at one edge. At the next
+edge the sequencer registers the domain as stopped, at the edge after that it
+registers the next request decision, and at the fourth edge the request's pin
+register rises. A stop request that a stop acknowledge releases therefore rises
+at its pin at the third rising edge of ``dbg_clk`` after the edge that first
+samples the acknowledge high at its pin. That is four cycles from acknowledge
+pin to request pin, which the specification allows.
 
 1.2 Dump interface
 ------------------
@@ -94,7 +96,10 @@ edge, which gives the chain outputs four cycles less the port budget to settle.
 The block never samples ``dump_chain`` at the first, second or third edge after
 a shift edge for a capture. Capture 0 is taken before the first strobe.
 
-A dump of ``UNLOAD_LEN`` captures issues exactly ``UNLOAD_LEN`` - 1 strobes.
+Capture 0 is taken at most 8 cycles after the unload can start, which is when
+the last domain's step is registered or when ``IMAGE_HELD`` is cleared in
+``WAIT_IMAGE``. A dump of ``UNLOAD_LEN`` captures issues exactly
+``UNLOAD_LEN`` - 1 strobes.
 Strobes are issued every ``128 / COMPRESS_BYTES`` cycles (4 at 32 bytes), so
 the compressor takes one slice in every cycle of the dump.
 
@@ -143,7 +148,7 @@ of the debug domain.
 ======  ===============  ======  ===========  ===================================================
 Offset  Name             Access  Reset        Fields
 ======  ===============  ======  ===========  ===================================================
-0x000   ``ID``           RO      0x4A430200   [31:16] ``BLOCK``, [15:8] ``BASE``, [7:0] ``METAL``
+0x000   ``ID``           RO      0x4A430300   [31:16] ``BLOCK``, [15:8] ``BASE``, [7:0] ``METAL``
 0x004   ``PLL_CTRL``     RW      0x00010000   [16] ``RESET``, [11:0] ``CFG``
 0x008   ``PLL_STATUS``   RO/W1C  0x00000000   [0] ``LOCK``, [1] ``LOCK_LOST`` (W1C), [2] ``DBG_UP``
 0x00C   ``IRQ_STATUS``   RO      0x00000000   [4:0] interrupt causes, table in section 5
@@ -157,7 +162,7 @@ counts the metal-only releases made on it.
 Bits       Field       Value   Meaning
 =========  ==========  ======  ====================================================
 [31:16]    ``BLOCK``   0x4A43  block code of Jonquil-CCU
-[15:8]     ``BASE``    0x02    base release, 0x01 in release 1.0 and 0x02 in 1.1
+[15:8]     ``BASE``    0x03    base release, 0x01 in release 1.0, 0x02 in 1.1, 0x03 in 2.0
 [7:0]      ``METAL``   0x00    metal-only release on the current base
 =========  ==========  ======  ====================================================
 
@@ -174,12 +179,20 @@ Bits       Field       Value   Meaning
 - A write that sets ``RESET`` first closes the debug clock's root gate. The
   PLL's ``RESET`` pin rises 8 APB cycles later, so that the debug clock has
   stopped cleanly before the PLL output can misbehave.
+- The control pins change only while the PLL's ``RESET`` pin is high. A
+  ``CFG`` that is stored while the pin is still low reaches the control pins
+  in the APB cycle after the pin rises. If ``RESET`` is cleared before the pin
+  has risen, the pins keep their previous value until the next PLL reset, and
+  ``PLL_CTRL`` reads the stored ``CFG``.
 - A write that clears ``RESET`` lowers the pin at once. The root gate opens
   only after ``LOCK`` has been seen high for 16 cycles of the PLL output, as
   after a cold reset.
 
 ``LOCK`` is the PLL's lock flag synchronized to ``apb_pclk``. ``LOCK_LOST``
-is set when ``LOCK`` falls while the stored ``RESET`` is 0, and stays set until
+is set when ``LOCK`` falls while the stored ``RESET`` is 0, and when the lock
+filter sees the PLL's lock flag fall while it has not seen ``RESET``, however
+short the drop. Every loss of lock that closes the root gate while ``RESET``
+is 0 therefore sets it, within 10 APB cycles. It stays set until
 firmware writes 1 to it or ``apb_presetn`` is asserted. ``ccu_rst_n`` leaves it
 unchanged. ``DBG_UP`` is 1 while the debug domain is out of reset
 and its clock is running (the root gate is open), as seen by the APB front end.
@@ -225,12 +238,15 @@ to clear), 3 ``UNLOAD``, 4 ``FROZEN`` (dump done, domains still stopped),
 
 A domain's state in ``DOM_STATE`` is 0 ``RUN``, 1 ``DRAIN``, 2 ``DRAINED``,
 3 ``STOP``, 4 ``STOPPED``. During a freeze a disabled domain reads ``STOPPED``.
+In ``IDLE`` and ``RELEASE`` every domain reads ``RUN``.
 
 ``BUSY`` is 1 from the start of an unload until its last word is written.
+``BUSY`` falls, and ``IMAGE_HELD`` is set, at most 20 debug cycles after the
+last capture.
 ``OVERFLOW``, ``IMAGE_BYTES`` and ``DUMP_CRC`` are cleared when an unload
 starts and hold their values after it ends.
 
-A write of ``UNLOAD_LEN`` outside 1 to 512 ends with ``PSLVERR`` and leaves
+A write of ``UNLOAD_LEN`` whose bits [9:0] are outside 1 to 512 ends with ``PSLVERR`` and leaves
 the register unchanged.
 
 4 Function seen at the ports
@@ -242,12 +258,15 @@ the register unchanged.
 The watchdog of domain i holds a 32-bit count of debug cycles since the last
 pulse on ``dom_progress[i]``. A pulse clears it, and it saturates at all ones.
 Its hang condition is ``WDOG_EN[i]`` and a count of at least ``TIMEOUT[i]``.
-When the condition rises, ``HANG[i]`` is set. If the sequencer is ``IDLE``
+With pulses S cycles apart the count reaches S - 1, so the domain hangs only if
+S - 1 is at least ``TIMEOUT[i]``. When the condition rises, ``HANG[i]`` is set. If the sequencer is ``IDLE``
 and ``DOM_ENABLE`` is not zero, a freeze starts. If the sequencer is busy,
 ``TRIG_MISSED[0]`` is set and nothing starts. With ``DOM_ENABLE`` at zero only
 ``HANG`` is set.
 
-Every count is held at zero from the start of a freeze until the sequencer is
+The counts are held from the edge at which ``STATE`` leaves ``IDLE``. A hang
+condition that rises before that edge sets ``HANG``, joins that freeze and is
+not logged as missed. Every count stays at zero until the sequencer is
 ``IDLE`` again, so released domains get a full timeout before they can
 trigger.
 
@@ -271,8 +290,8 @@ stopped. A domain is drained when its drain acknowledge is accepted or when
 second case sets ``DRAIN_FORCED``. A domain is stopped when its stop
 acknowledge is accepted or when ``STOP_TIMEOUT`` cycles have passed since its
 stop request rose, and the second case sets ``STOP_FORCED``. A forced step
-happens between T and T + 3 cycles after the request rose at its pin, where T
-is ``DRAIN_TIMEOUT`` or ``STOP_TIMEOUT``.
+is registered between T and T + 3 cycles after the request rose at its pin,
+where T is ``DRAIN_TIMEOUT`` or ``STOP_TIMEOUT``.
 
 When no wave can move, no acknowledge is awaited and enabled domains are
 still waiting, the matrix holds a cycle. The sequencer then chooses the
@@ -284,7 +303,8 @@ Such a domain always exists when the waves are stuck. The same choice is made
 in the drain wave and in the stop wave, and the drain wave is judged first when
 both are stuck. A domain that depends on itself forms a cycle of one. ``DEP``
 bits that name a disabled domain are ignored by both waves and by the choice. At most
-40 cycles pass before the choice is made.
+40 cycles pass from the last step of the stuck wave to the chosen domain's
+request at its pin.
 
 When every enabled domain has stopped, the sequencer goes to ``WAIT_IMAGE``
 and then to ``UNLOAD`` once ``IMAGE_HELD`` is 0.
@@ -324,9 +344,10 @@ takes effect after the last capture, and the dump completes normally. In
 kept. In ``FREEZE`` it ends the freeze.
 
 In ``RELEASE`` the sequencer waits until every acknowledge of every enabled
-domain is low, and then returns to ``IDLE``. If that takes ``STOP_TIMEOUT``
-cycles, the domains whose acknowledges are still high are logged in
-``RELEASE_STUCK`` and the sequencer returns to ``IDLE`` anyway. ``RELEASE``
+domain is low, and then returns to ``IDLE``. T + 1 to T + 4 cycles after the
+requests fall (T = ``STOP_TIMEOUT``), the domains whose acknowledges are still
+high are logged in ``RELEASE_STUCK`` and the sequencer returns to ``IDLE``
+anyway. ``RELEASE``
 lasts at least four cycles, so that an acknowledge that answers a request
 taken just before the release has reached its pin and fallen again before the
 next freeze can start. After a
@@ -376,7 +397,9 @@ Reset               Effect
 ==================  ==============================================================================
 ``ccu_rst_n``       Clears ``PLL_CTRL`` (the PLL is held in reset), every debug-domain register,
                     log and output, and the lock filter. The requests and ``dump_strobe`` go low
-                    at once, with no clock. The APB front end, ``IRQ_ENABLE`` and ``irq`` are kept.
+                    at once, with no clock. The APB front end and ``IRQ_ENABLE`` are kept, and
+                    ``irq`` follows the causes, of which 0 to 3 read 0 while the debug domain
+                    is in reset.
                     The image and mask memories keep their contents but ``IMAGE_HELD`` is cleared.
 ``apb_presetn``     Clears the APB front end, ``IRQ_ENABLE``, ``irq`` and ``LOCK_LOST``.
                     The debug domain, ``PLL_CTRL`` and every result are kept.
@@ -393,12 +416,15 @@ request low since its own reset ended.
 
 When ``apb_presetn`` is asserted in the middle of a debug-domain access, the
 access is abandoned. A write in flight may or may not take effect, and no other
-register changes. The first access after ``apb_presetn`` is released
+register changes. A ``PLL_CTRL`` write in flight when ``apb_presetn`` is
+asserted may or may not take effect. The first access after ``apb_presetn`` is released
 completes normally, with wait states until the abandoned handshake has
 returned to idle.
 
 After ``ccu_rst_n`` is released, APB-domain registers can be read in the
-first APB cycle, and ``PLL_CTRL`` can be written from the third. Debug-domain accesses end with ``PSLVERR`` until firmware has
+first APB cycle, and ``PLL_CTRL`` can be written from the third. APB cycles
+are counted from the first rising edge of ``apb_pclk`` that samples the
+release, and a write is judged in the cycle of its access phase. Debug-domain accesses end with ``PSLVERR`` until firmware has
 cleared ``PLL_CTRL.RESET`` and the PLL has locked and the root gate has opened
 (``DBG_UP`` is 1). The first access after ``DBG_UP`` rises completes normally.
 

@@ -75,7 +75,10 @@ locked. Its enable comes from a lock filter, which synchronizes the PLL lock
 flag on the ungated PLL output and opens the gate once the flag has been high
 for 16 consecutive cycles. A loss of lock closes the gate through the same
 synchronizer and sets ``LOCK_LOST``, because the last cycles before the gate
-closed may have been out of specification. A PLL reset or a loss of lock
+closed may have been out of specification. A drop of lock can be shorter than
+an APB period, so the filter holds each drop that it sees while no PLL reset is
+announced as a request to the APB side, which sets ``LOCK_LOST`` and
+acknowledges it (section 2.3). A PLL reset or a loss of lock
 therefore only stops the debug domain, which resumes with its state when the
 clock returns.
 
@@ -120,9 +123,12 @@ debug domain up             ``dbg_clk``,           two-flop synchronizer, read a
                             ``apb_clk``
 PLL lock flag               PLL, ``apb_clk``       two-flop synchronizer, read as ``LOCK``
 PLL lock flag               PLL, PLL output        two-flop synchronizer and the 16-cycle filter
+loss of lock                PLL output,            four-phase request and acknowledge, each
+                            ``apb_clk``            through a two-flop synchronizer
 gate close request          ``apb_clk``,           two-flop synchronizer
                             PLL output
-PLL control pins            ``apb_clk``, PLL       static, written only while the PLL is in reset
+PLL control pins            ``apb_clk``, PLL       static, a pin register that follows ``CFG``
+                                                   only while the PLL ``RESET`` pin is high
 ``ccu_rst_n``               port, every domain     asynchronous assertion, release through a
                                                    reset synchronizer in each domain
 ==========================  =====================  =============================================
@@ -174,7 +180,8 @@ domains without the release handshake. The SRAM contents survive it, but
 No port accepts a transfer while the logic behind it is in reset. While the
 debug domain is in reset, the handshake acknowledges, ``dom_progress`` and
 ``dump_chain`` are ignored, and the APB front end ends debug-domain accesses
-and ``PLL_CTRL`` writes with ``PSLVERR``. ``apb_presetn`` leaves the debug
+with ``PSLVERR``, and ``PLL_CTRL`` writes while ``ccu_rst_n`` is asserted and in
+the first two APB cycles after it. ``apb_presetn`` leaves the debug
 domain running, and an access that it cuts off is abandoned as the interfaces
 document states.
 
@@ -299,6 +306,7 @@ Release  ``ID``          ``ID[7:0]``  Source of ``ID[7:0]``
 =======  ==============  ===========  ===============================================
 1.0      0x4A430100      0x00         constant in the read multiplexer
 1.1      0x4A430200      0x00         eight ``ccu_revision_bit`` wrappers, all low
+2.0      0x4A430300      0x00         eight ``ccu_revision_bit`` wrappers, all low
 =======  ==============  ===========  ===============================================
 
 A metal-only release must be able to change ``ID[7:0]`` without new base
@@ -415,8 +423,8 @@ this is a fault case and its timing does not matter.
 The rule keeps the stop order wherever the matrix allows it. With domains 0, 5
 and 6 enabled and ``DEP[5][6]``, ``DEP[6][5]`` and ``DEP[5][0]`` set, domain 0
 is not eligible because domains 5 and 6 depend on it and it depends on neither.
-Domain 5 is chosen and stops first, domain 6 follows, and domain 0 stops last,
-after domain 5 that depends on it.
+Domain 5 is chosen and stops first. Domains 6 and 0 are then asked to stop
+together, 0 only after domain 5, which depends on it.
 
 6.4 Release
 -----------
@@ -434,20 +442,23 @@ stuck acknowledge would otherwise disable hang detection for good.
 
 From a stop acknowledge at one domain's pin to the next stop request at its
 pin, the specification allows at most four cycles. The sequencer sits along the
-north edge beside the handshake pins, and the path takes three rising edges of
+north edge beside the handshake pins, and the path takes four rising edges of
 ``dbg_clk``, as listed below.
 
 =====  ====================================================================
 Edge   Action
 =====  ====================================================================
 1      the pin register samples the stop acknowledge high
-2      the sequencer registers the new domain state and the request decision
-3      the pin register of the released stop request rises
+2      the sequencer registers the domain as stopped
+3      the sequencer registers the next request decision
+4      the pin register of the released stop request rises
 =====  ====================================================================
 
 A testbench that samples both pins on ``dbg_clk_out`` therefore sees the
-request high three cycles after it first sees the acknowledge high, against the
-limit of four. The bound applies when the request is released by an
+request four cycles after the acknowledge, at the limit of four. Every drain or
+stop step, acknowledged or forced, is registered by the sequencer
+(``DOM_STATE`` changes) and releases the requests that it allows at their pins
+two edges later. The bound applies when the request is released by an
 acknowledge. A forced step follows its timeout by at most three cycles, and a
 release from a dependency cycle is not held to the bound.
 
@@ -459,9 +470,12 @@ The watchdog of domain i counts debug cycles since the last pulse on
 ones. When ``WDOG_EN[i]`` is set and the count reaches ``TIMEOUT[i]``, the
 sticky ``HANG[i]`` is set and a freeze starts if the sequencer is idle. A
 trigger while the sequencer is busy is logged in ``TRIG_MISSED`` and starts
-nothing. The counts are held at zero from the start of a freeze until the
-sequencer is idle again, so released domains get a full timeout before they can
-trigger. The longest timeout is 2^32 - 1 cycles, about 3.9 s. The watchdogs sit
+nothing. The counts are held from the edge at which the sequencer leaves idle
+until it is idle again, so released domains get a full timeout before they can
+trigger. Each hang reaches the sequencer one cycle after its condition rises,
+because the watchdog registers it. A hang that arrives in the first cycle after
+idle therefore rose while the sequencer was idle, and it joins that freeze
+without being logged as missed. The longest timeout is 2^32 - 1 cycles, about 3.9 s. The watchdogs sit
 in the north band west of the sequencer, below the progress pins. The exact
 rules are in the Jonquil-CCU interfaces document, section 4.1.
 
@@ -542,6 +556,26 @@ change, made after the freeze of 073884b. Its reason is that the constant
 ``ID`` of 1.0 leaves a metal-only release no wire to change. It adds the eight
 wrappers and changes the value of ``ID``, and leaves every other function,
 the outline and the pins as they were.
+
+Release 2.0 is a new base with three RTL changes after the freeze, each made
+for a failing test against the Jonquil-CCU interfaces document. They are
+listed below. Release 2.0 also counts ``ID[15:8]`` up to 0x03, and leaves the
+outline and the pins as they were.
+
+===============================  ==========================================  ====================================
+Unit                             Change                                      Reason
+===============================  ==========================================  ====================================
+``ccu_sequencer``                a hang that arrives in the first cycle      a hang condition that rose in the
+                                 after ``IDLE`` is not logged as missed      last ``IDLE`` cycle set
+                                                                             ``TRIG_MISSED[0]`` (section 7)
+``ccu_pll_ctrl``                 a pin register drives the control pins      a ``CFG`` write in the 8 APB cycles
+                                 and follows ``CFG`` only while the          after ``RESET`` was set changed the
+                                 ``RESET`` pin is high                       pins of a running PLL
+``ccu_clock_root``,              the lock filter sends each drop of lock     a drop of lock shorter than an APB
+``ccu_pll_ctrl``                 that it sees to the APB side by a           period closed the gate but never
+                                 four-phase handshake, which sets            set ``LOCK_LOST`` (section 2.2)
+                                 ``LOCK_LOST``
+===============================  ==========================================  ====================================
 
 9.2 Arrangement
 ---------------
