@@ -611,6 +611,11 @@ package ccu_ref_model;
       return message;
     endfunction
 
+    // Acknowledge counts start at the edge that launched the acknowledge at
+    // its pin, one edge before the pin register sampled it, and end at the
+    // edge that launched the request.
+    localparam int ACK_LAUNCH_TO_SAMPLE = 1;
+
     // A stop request seen rising at edge. The count from the releasing stop
     // acknowledge is returned through ack_cycles, and the count from the
     // domain's own drain acknowledge through drain_cycles, or -1.
@@ -641,12 +646,12 @@ package ccu_ref_model;
         end
       end else begin
         if (releaser >= 0) begin
-          ack_cycles = int'(at_edge - stopped_last[releaser]);
+          ack_cycles = int'(at_edge - stopped_last[releaser] + ACK_LAUNCH_TO_SAMPLE);
           ack_to_request_count++;
           if (ack_cycles > ack_to_request_max) ack_to_request_max = ack_cycles;
         end
         if (own_drain) begin
-          drain_cycles = int'(at_edge - drained_last[j]);
+          drain_cycles = int'(at_edge - drained_last[j] + ACK_LAUNCH_TO_SAMPLE);
         end
       end
       drain_candidates     = '0;

@@ -71,7 +71,11 @@ module jonquil_ccu_tb;
   // Debug edges allowed from a sequencer condition to the request that it
   // permits, where the latency is not fixed to the cycle.
   localparam int REQUEST_SLACK               = 8;
-  localparam int STOP_ACK_TO_REQUEST         = 3;
+
+  // Edges from the launch of an acknowledge at its pin to the launch of the
+  // stop request that it releases
+  localparam int STOP_ACK_TO_REQUEST         = 4;
+
   localparam int WATCHDOG_SLACK              = 24;
   localparam int RELEASE_CYCLES              = 4;
   localparam real PLL_MULTIPLY               = 11.0;
@@ -661,7 +665,7 @@ module jonquil_ccu_tb;
   int        watchdog_latency    = -1;
 
   // Edges at which each request rose at its pin and each acknowledge was
-  // first sampled high in the current freeze, and the age of the youngest
+  // first launched high in the current freeze, and the age of the youngest
   // request at the last release
   longint    drain_rise_edge [DOMAINS];
   longint    stop_rise_edge [DOMAINS];
@@ -966,16 +970,18 @@ module jonquil_ccu_tb;
     drive_domains(edge_now, drain_now, stop_now);
     drive_chains(edge_now);
     track_acks(edge_now);
+    // An acknowledge driven here stands for one launched at edge_now, and
+    // the pin register samples it at the next edge.
     if (monitor_on) begin
       seq.sample(edge_now + 1, dom_drain_ack, dom_stop_ack);
       if (((dom_drain_ack & drain_now & ~drain_ack_noted) | (dom_stop_ack & stop_now & ~stop_ack_noted)) != 0) begin
         for (int j = 0; j < DOMAINS; j++) begin
           if (dom_drain_ack[j] && drain_now[j] && !drain_ack_noted[j]) begin
-            drain_ack_edge[j]  = edge_now + 1;
+            drain_ack_edge[j]  = edge_now;
             drain_ack_noted[j] = 1'b1;
           end
           if (dom_stop_ack[j] && stop_now[j] && !stop_ack_noted[j]) begin
-            stop_ack_edge[j]  = edge_now + 1;
+            stop_ack_edge[j]  = edge_now;
             stop_ack_noted[j] = 1'b1;
           end
         end
@@ -2619,9 +2625,10 @@ module jonquil_ccu_tb;
   // A drain acknowledge swept across its timeout. One that comes by the
   // timeout is accepted, one that comes more than three cycles later is
   // forced, and the outcome may change only once along the sweep. A forced
-  // drain releases the stop request of the domain three edges after the
-  // forced step, as an accepted acknowledge does, which places the step, and
-  // an acknowledge sampled in that same cycle must be accepted.
+  // drain releases the stop request of the domain at the edge at which an
+  // acknowledge launched one edge before the step would release it, which
+  // places the step. That acknowledge is sampled in the cycle of the step
+  // and must be accepted.
   localparam int SWEEP_TIMEOUT = 20;
   localparam int SWEEP_WIDTH   = 5;
 
@@ -2631,7 +2638,7 @@ module jonquil_ccu_tb;
     int          first_forced;
     longint      accepted_at [2 * SWEEP_WIDTH + 1];
     bit          forced [2 * SWEEP_WIDTH + 1];
-    longint      step_edge;
+    longint      last_accepted;
 
     image = new();
     dep_clear(dep_matrix);
@@ -2639,14 +2646,14 @@ module jonquil_ccu_tb;
     reg_write(DRAIN_TIMEOUT_ADDR, SWEEP_TIMEOUT);
     answer_lag[0] = 1;
     first_forced  = -1;
-    step_edge     = -1;
+    last_accepted = -1;
     for (int index = 0; index <= 2 * SWEEP_WIDTH; index++) begin
       drain_delay[0] = SWEEP_TIMEOUT - SWEEP_WIDTH + index;
       freeze_and_dump(image, 32'h0000_0F20 + index, 500);
       accepted_at[index] = drain_ack_edge[0] - drain_rise_edge[0];
       forced[index]      = forced_read[0][0];
       if (forced[index]) begin
-        step_edge = stop_rise_edge[0] - drain_rise_edge[0] - STOP_ACK_TO_REQUEST;
+        last_accepted = stop_rise_edge[0] - drain_rise_edge[0] - STOP_ACK_TO_REQUEST;
         if (first_forced < 0) begin
           first_forced = drain_delay[0];
         end
@@ -2656,15 +2663,15 @@ module jonquil_ccu_tb;
       clear_logs();
       release_to_idle();
     end
-    $display("drain acknowledge: forced from %0d cycles after its request, forced step %0d edges after the request",
-             first_forced, step_edge);
+    $display("drain acknowledge: forced from %0d cycles after its request, accepted when launched within %0d edges",
+             first_forced, last_accepted);
     if (first_forced < SWEEP_TIMEOUT || first_forced > SWEEP_TIMEOUT + 3) begin
       fail($sformatf("drain acknowledge forced from %0d cycles, timeout %0d", first_forced, SWEEP_TIMEOUT));
     end
     for (int index = 0; index <= 2 * SWEEP_WIDTH; index++) begin
-      if (forced[index] != (accepted_at[index] > step_edge)) begin
-        fail($sformatf("drain acknowledge sampled %0d edges after its request, forced step at %0d, forced bit %0d",
-                       accepted_at[index], step_edge, forced[index]));
+      if (forced[index] != (accepted_at[index] > last_accepted)) begin
+        fail($sformatf("drain acknowledge launched %0d edges after its request, last accepted at %0d, forced bit %0d",
+                       accepted_at[index], last_accepted, forced[index]));
       end
     end
     domains_default();
@@ -2775,8 +2782,8 @@ module jonquil_ccu_tb;
     for (int i = 0; i < 3; i++) begin
       for (int k = 0; k < 3; k++) begin
         if (stop_rise_edge[i] <= drain_ack_edge[k]) begin
-          fail($sformatf("stop request %0d at edge %0d, domain %0d drained at edge %0d", i, stop_rise_edge[i], k,
-                         drain_ack_edge[k]));
+          fail($sformatf("stop request %0d at edge %0d, drain acknowledge of domain %0d at edge %0d", i,
+                         stop_rise_edge[i], k, drain_ack_edge[k]));
         end
       end
     end
