@@ -498,7 +498,8 @@ end;
 -- Properties
 -- ============================================================================
 
--- The requirement allows four edges, and the design gives three.
+-- The request must be at its pin by the third edge after the edge that
+-- samples the acknowledge, four cycles after the acknowledge was launched.
 invariant "stop request later than the bound"
   forall j : domain_t do stop_pending(j) -> age[j] < STOP_EDGES end;
 
