@@ -210,3 +210,125 @@ draw judged, with the kit deck on each window, is in the record DRC of the
 windows that no sign-off draw judged. Over the whole die, the stage's query
 (the class of the one marker found) finds no V1 cut within 23 nm of a pin's
 own cut.
+
+7 Targets
+=========
+
+The targets of release 1.0 and the figures of its build are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 36 18
+
+   * - Target (specification)
+     - Limit
+     - Measured
+     - Run
+   * - Sustained dump throughput
+     - 1000 slices per kcycle
+     - 1000
+     - sign-off bench (workload)
+   * - Stop acknowledge to next stop request
+     - at most 4 cycles
+     - 4, counted from the acknowledge at its pin to the request at its pin (bench of 91c03e7 on the same sequencer); the sign-off bench of this release printed 3, counting from the pin register
+     - sign-off bench (workload)
+   * - Cells
+     - 41,000 planned, sign-off allows 61,500
+     - 40,762 after synthesis, 45,739 placed in the ECO database without fill and taps
+     - sign-off size and placement
+   * - Outline
+     - die area 43,700 to 43,800 um2
+     - 43,782 um2; 51.5% utilization final (cells, SRAMs and PLL over the core)
+     - sign-off goals and placement
+   * - Setup, func, 909 ps, 5% OCV
+     - WNS >= 0
+     - +13.6 ps SS, +109.8 ps TT, +156.8 ps FF
+     - sign-off slack
+   * - Hold, func
+     - WNS >= 0
+     - +17.1 ps SS, +9.7 ps TT, +5.4 ps FF
+     - sign-off slack
+   * - Setup, shift, 10 ns
+     - WNS >= 0
+     - +4,707.1 ps SS, +4,780.9 ps TT, +4,777.9 ps FF
+     - sign-off slack
+   * - Hold, shift
+     - WNS >= 0
+     - +4.3 ps SS, +7.6 ps TT, +1.4 ps FF
+     - sign-off slack
+   * - Debug clock insertion from ``u_pll/CLKOUT`` at SS
+     - 350 ps
+     - 287.1 ps mean, 307.2 ps latest
+     - ``make clock_report_final``
+   * - Skew among registers at SS
+     - 80 ps
+     - 38.0 ps
+     - ``make clock_report_final``
+   * - Port registers from the mean arrival
+     - 45 ps
+     - -13.3 to +13.6 ps; ``dbg_clk_out`` -5.6 ps
+     - ``make clock_report_final``, sign-off clocks
+   * - SRAM clock ahead of its write registers
+     - 20 to 40 ps
+     - 25.4 to 35.3 ps
+     - ``make clock_report_final``
+   * - Clock slew, port skew
+     - sign-off's limits
+     - met
+     - sign-off clocks
+   * - Slew, capacitance, fanout, port buffers
+     - Liberty limits
+     - met, every port buffered
+     - sign-off electrical
+   * - Static drop, VDD and VSS
+     - 3%
+     - 1.23% and 2.19%
+     - sign-off ir
+   * - Static drop, VDDA
+     - 2%
+     - 0.56% (3.5 mV)
+     - ``checks/vdda_drop.py`` on sign-off's ir files
+   * - SLVT share of cells
+     - at most 25%
+     - 11.36% (5,184 of 45,646)
+     - ``checks/vt_share.tcl``
+   * - Signal layers
+     - M1 to M7
+     - met
+     - sign-off routing, ``check_routed``
+   * - Router violations
+     - 0
+     - 0 in sign-off's routing check
+     - sign-off routing
+   * - DRC
+     - no class beyond a stock block's
+     - 0 markers in each of five draws, which judged 206 of the 450 windows; the other 244 windows gave 0 findings in the kit deck
+     - sign-off drc, ``make drc_rest``, runs/release_1_0.rst
+   * - V1 cuts within 23 nm of a pin's own cut
+     - none
+     - 0 over the whole die (99 before the route_cut stage)
+     - route_cut stage query
+   * - LVS
+     - clean
+     - pass
+     - sign-off lvs
+   * - Scan chains
+     - 16, balanced, shift through every chain
+     - 16 chains of 503 and 504, 51 lock-up latches, all shift
+     - ``checks/scan_shift.sh``
+   * - Control outputs after reset, four-state
+     - no X
+     - pass
+     - ``checks/reset_xcheck.sh``
+   * - Mutants caught
+     - 26 of 30, 14 of 20
+     - 30 of 30, 19 of 20; the survivor is proved equivalent (``make proof``)
+     - sign-off mutants
+   * - Line and branch coverage
+     - 90%
+     - 99.7% and 99.3%
+     - sign-off coverage
+   * - Power at SS on the workload
+     - (reported)
+     - 165.3 mW
+     - sign-off power

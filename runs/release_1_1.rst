@@ -166,7 +166,7 @@ were reused, gave:
 
    SIGNOFF PASS jonquil_ccu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every own check passed. The figures are in the README's release 1.1 table.
+Every own check passed. The figures are in section 9.
 Against the first 1.1 sign-off the route check cost 0.2 ps of func setup
 at SS (+9.1 to +8.9 ps) and gained 0.9 ps of shift hold at FF (+0.2 to
 +1.1 ps). Shift hold at FF is 0.3 ps under 1.0's +1.4 ps (+1.7 ps in the 1.0
@@ -221,3 +221,113 @@ that both reached:
   at 618e0a6 with equal stage inputs, and clone B repeated it.
 - The SRAM pairs are still trimmed in the ECO stage (section 3).
 - Shift hold at FF is 0.3 ps worse than in 1.0 (section 6).
+
+9 Targets
+=========
+
+The targets of release 1.1 and the figures of its build are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 36 18
+
+   * - Target (specification)
+     - Limit
+     - 1.1 measured
+     - Run
+   * - Sustained dump throughput
+     - 1000 slices per kcycle
+     - 1000
+     - sign-off bench (workload)
+   * - Stop acknowledge to next stop request
+     - at most 4 cycles
+     - 4, counted from the acknowledge at its pin to the request at its pin (bench of 91c03e7 on the same sequencer); the sign-off bench of this release printed 3, counting from the pin register
+     - sign-off bench (workload)
+   * - Cells
+     - sign-off allows 61,500
+     - 40,315 after synthesis; 47,131 placed with spares, 45,820 without, fill and taps not counted
+     - sign-off size, ``make cell_counts``
+   * - Outline
+     - die area 43,700 to 43,800 um2
+     - 43,782 um2; 52.07% utilization with spares, 51.69% without
+     - sign-off goals, ``make cell_counts``
+   * - Setup, func, 909 ps, 5% OCV
+     - WNS >= 0
+     - +8.9 ps SS, +96.9 ps TT, +147.0 ps FF
+     - sign-off slack
+   * - Hold, func
+     - WNS >= 0
+     - +19.9 ps SS, +13.7 ps TT, +5.1 ps FF
+     - sign-off slack
+   * - Setup, shift, 10 ns
+     - WNS >= 0
+     - +4,718.9 ps SS, +4,781.6 ps TT, +4,777.3 ps FF
+     - sign-off slack
+   * - Hold, shift
+     - WNS >= 0
+     - +13.3 ps SS, +11.1 ps TT, +1.1 ps FF
+     - sign-off slack
+   * - Debug clock insertion at SS
+     - 350 ps
+     - 289.5 ps mean, 302.5 ps latest
+     - ``make clock_report_final``
+   * - Skew among registers at SS
+     - 80 ps
+     - 28.3 ps
+     - ``make clock_report_final``
+   * - Port registers from the mean arrival
+     - 45 ps
+     - -10.9 to +10.6 ps; ``dbg_clk_out`` -4.6 ps
+     - ``make clock_report_final``
+   * - SRAM clock ahead of its write registers
+     - 20 to 40 ps
+     - 21.2 to 34.1 ps (21.4 to 32.1 ps after the tree)
+     - ``make clock_report_final``, tree log
+   * - Clock slew, port skew, electrical limits
+     - sign-off's limits
+     - met
+     - sign-off clocks, electrical
+   * - Static drop, VDD and VSS
+     - 3%
+     - 1.38% and 2.19%
+     - sign-off ir
+   * - Static drop, VDDA
+     - 2%
+     - 0.56% (3.5 mV)
+     - ``checks/vdda_drop.py``
+   * - SLVT share of cells
+     - at most 25%
+     - 10.61% (4,981 of 46,953)
+     - ``checks/vt_share.tcl``
+   * - Router violations
+     - 0
+     - 0
+     - sign-off routing
+   * - DRC
+     - no class beyond a stock block's
+     - 0 markers in the default draw, 90 of 450 windows; the other 360 not judged
+     - sign-off drc
+   * - V1 cuts within 23 nm of a pin's own cut
+     - none
+     - 0 over the whole die
+     - ``make cut_query``
+   * - LVS
+     - clean
+     - pass
+     - sign-off lvs
+   * - Scan chains
+     - 16, balanced, shift through every chain
+     - 16 chains of 503 and 504, 36 lock-up latches, all shift; 138 spare flops unscanned by design
+     - ``checks/scan_shift.sh``, ``check_routed``
+   * - Control outputs after reset, four-state
+     - no X
+     - pass
+     - ``checks/reset_xcheck.sh``
+   * - Mutants, coverage
+     - as 1.0
+     - 30 of 30, 19 of 20; 99.7% lines, 99.3% branches
+     - sign-off mutants, coverage
+   * - Power at SS on the workload
+     - (reported)
+     - 165.2 mW
+     - sign-off power

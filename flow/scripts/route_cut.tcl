@@ -377,8 +377,13 @@ proc route_nets {names round} {
   }
   foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
 
+  # Three search-and-repair passes only. With markers left after them the
+  # router starts a cleanup pass whose regions come from the guides of each
+  # marker's nets, and a held net has none: on 2.0 that pass stopped with a
+  # vector<bool> length error and then ran out of memory. Markers left here
+  # are routed again in the next round, as those found by its check.
   set_thread_count 8
-  detailed_route -output_drc $build_dir/reports/5_route_cut_drc_$round.rpt -verbose 1
+  detailed_route -output_drc $build_dir/reports/5_route_cut_drc_$round.rpt -droute_end_iter 3 -verbose 1
   set_thread_count $::env(NUM_CORES)
 
   dict for {name entry} $held {
