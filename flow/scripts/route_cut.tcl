@@ -313,6 +313,11 @@ proc wire_shapes {net} {
 # place of its old guides. The old guides follow the old wire and need not
 # hold every pin access that the obstructions leave. The access points of the
 # route before would put the same vias back, so pin access is computed again.
+#
+# A net whose pins span more than guide_span keeps its old guides, where it
+# has any, and gets such a box around each pin instead. The router's cleanup
+# pass makes a routing region of every guide that meets a marker, and on 2.0
+# one box of 134 x 104 um gave a region that ran out of memory (34 GB).
 proc route_nets {names round} {
   global block tech build_dir
   set held [dict create]
@@ -342,22 +347,33 @@ proc route_nets {names round} {
   }
   utl::report "route_cut: round $round routes [llength $names] nets, [dict size $held] nets held"
 
-  set step 570
-  set die  [$block getDieArea]
+  set step       570
+  set guide_span 40000
+  set die        [$block getDieArea]
   foreach name $names {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     set box [$net getTermBBox]
-    set x1 [expr {max([$die xMin], ([$box xMin] / $step - 1) * $step)}]
-    set y1 [expr {max([$die yMin], ([$box yMin] / $step - 1) * $step)}]
-    set x2 [expr {min([$die xMax], ([$box xMax] / $step + 2) * $step)}]
-    set y2 [expr {min([$die yMax], ([$box yMax] / $step + 2) * $step)}]
-    $net clearGuides
-    for {set level 1} {$level <= 6} {incr level} {
-      set layer [$tech findLayer M$level]
-      set above [$tech findLayer M[expr {$level + 1}]]
-      if {$level > 1} { odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0 }
-      if {$level < 6} { odb::dbGuide_create $net $layer $above [odb::new_Rect $x1 $y1 $x2 $y2] 0 }
+    if {([$box dx] > $guide_span || [$box dy] > $guide_span) && [llength [$net getGuides]] > 0} {
+      set boxes {}
+      foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+      foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+      utl::report "route_cut: $name spans [expr {[$box dx] / 1000.0}] x [expr {[$box dy] / 1000.0}] um, old guides and [llength $boxes] pin boxes"
+    } else {
+      set boxes [list $box]
+      $net clearGuides
+    }
+    foreach box $boxes {
+      set x1 [expr {max([$die xMin], ([$box xMin] / $step - 1) * $step)}]
+      set y1 [expr {max([$die yMin], ([$box yMin] / $step - 1) * $step)}]
+      set x2 [expr {min([$die xMax], ([$box xMax] / $step + 2) * $step)}]
+      set y2 [expr {min([$die yMax], ([$box yMax] / $step + 2) * $step)}]
+      for {set level 1} {$level <= 6} {incr level} {
+        set layer [$tech findLayer M$level]
+        set above [$tech findLayer M[expr {$level + 1}]]
+        if {$level > 1} { odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0 }
+        if {$level < 6} { odb::dbGuide_create $net $layer $above [odb::new_Rect $x1 $y1 $x2 $y2] 0 }
+      }
     }
   }
 
@@ -377,13 +393,8 @@ proc route_nets {names round} {
   }
   foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
 
-  # Three search-and-repair passes only. With markers left after them the
-  # router starts a cleanup pass whose regions come from the guides of each
-  # marker's nets, and a held net has none: on 2.0 that pass stopped with a
-  # vector<bool> length error and then ran out of memory. Markers left here
-  # are routed again in the next round, as those found by its check.
   set_thread_count 8
-  detailed_route -output_drc $build_dir/reports/5_route_cut_drc_$round.rpt -droute_end_iter 3 -verbose 1
+  detailed_route -output_drc $build_dir/reports/5_route_cut_drc_$round.rpt -verbose 1
   set_thread_count $::env(NUM_CORES)
 
   dict for {name entry} $held {
