@@ -153,9 +153,10 @@ proc crowded_cuts {} {
 # two apart. On a database read back from disk the check finds markers that
 # sign-off does not: on the signed-off routing of 1.0 it found 59 between
 # nets and 485 on one net in these boxes, where sign-off's routing and DRC
-# checks passed. The stage therefore fails on a marker between nets that
-# names a net routed again and was not there before, and on more markers on
-# one net than before.
+# checks passed. A marker that was not there before, between nets or on one
+# net, sends the nets routed again that it names to the next round. The
+# stage fails on such a marker that names no net routed again, and on any
+# left after three rounds.
 proc check_boxes {database boxes tag} {
   global build_dir
   set script $build_dir/reports/5_route_cut_${tag}.tcl
@@ -172,7 +173,7 @@ proc check_boxes {database boxes tag} {
   close $stream
   set log [exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script 2>@ stderr]
 
-  set single 0
+  set single {}
   set between {}
   for {set index 0} {$index < [llength $boxes]} {incr index} {
     if {![regexp "route_cut_check: $index (\\d+)" $log -> count]} {
@@ -190,7 +191,7 @@ proc check_boxes {database boxes tag} {
       if {[llength $nets] > 1} {
         lappend between [list $type $layer $nets]
       } else {
-        incr single
+        lappend single [list $type $layer $nets]
       }
     }
     if {$read != $count} { utl::error FLW 84 "route_cut: $file, $read of $count markers read" }
@@ -249,7 +250,7 @@ if {$round == 1} {
   }
 
   lassign [check_boxes $build_dir/5_route.odb $boxes before] single_before between_before
-  utl::report "route_cut: router check before, [llength $between_before] markers between nets, $single_before on one net"
+  utl::report "route_cut: router check before, [llength $between_before] markers between nets, [llength $single_before] on one net"
   set round_names [dict keys $reroute]
   set routed $round_names
 }
@@ -420,11 +421,11 @@ proc route_nets {names round} {
 # every end-of-line and corner rule, so a round can leave markers between a
 # net routed again and a held one that only show once both are plain nets
 # again (three pairs on 1.0). After each round the database is written and
-# checked in a fresh session, and the two nets of every new marker are routed
+# checked in a fresh session, and the nets of every new marker are routed
 # again together in the next round, at most three rounds. A round runs in a
 # session of its own, because the router keeps the design that its first
 # command loaded: a second route in one session stopped with DRT-0218 on the
-# nets that the first had held. Markers on one net alone may not grow.
+# nets that the first had held.
 route_nets $round_names $round
 foreach obstruction $keep_out { odb::dbObstruction_destroy $obstruction }
 
@@ -448,12 +449,19 @@ foreach marker $between_after {
     if {[string map {\\ {}} [string range $source 4 end]] in $routed_names} { lappend new_markers $marker; break }
   }
 }
-utl::report "route_cut: round $round, [llength $crowded] crowded cuts, [llength $between_after] markers between nets, $single_after on one net (before: [llength $between_before] and $single_before), [llength $new_markers] new"
-foreach marker $new_markers { puts "route_cut: new marker $marker" }
-
-if {$single_after > $single_before} {
-  utl::error FLW 86 "route_cut: more router markers on one net than before"
+set counts [dict create]
+foreach marker $single_before { dict incr counts $marker -1 }
+foreach marker $single_after { dict incr counts $marker }
+dict for {marker count} $counts {
+  if {$count <= 0} continue
+  set net_name [string map {\\ {}} [string range [lindex $marker 2 0] 4 end]]
+  if {$net_name ni $routed_names} {
+    utl::error FLW 86 "route_cut: new router marker on held net $net_name: $marker"
+  }
+  lappend new_markers $marker
 }
+utl::report "route_cut: round $round, [llength $crowded] crowded cuts, [llength $between_after] markers between nets, [llength $single_after] on one net (before: [llength $between_before] and [llength $single_before]), [llength $new_markers] new"
+foreach marker $new_markers { puts "route_cut: new marker $marker" }
 
 if {[llength $crowded] || [llength $new_markers]} {
   if {$round == 3} {
