@@ -4,6 +4,24 @@
 
 `timescale 1ns / 1ps
 
+// A testbench reaches the model through this package, since it cannot name
+// the instance inside the design. The model mirrors its pins here, and
+// drop_lock pulls LOCK low for the given time without touching the lock count
+// or the output clock.
+package ccu_pll_model_pkg;
+
+  logic        pin_reset;
+  logic [11:0] pin_ctrl;
+  realtime     lock_drop_width = 0.0;
+  int          lock_drops      = 0;
+
+  task automatic drop_lock(input realtime width);
+    lock_drop_width = width;
+    lock_drops++;
+  endtask
+
+endpackage
+
 // CTRL is not modelled, because the data sheet gives it no function.
 // verilator lint_off UNUSEDSIGNAL
 module ccu_pll (
@@ -14,6 +32,8 @@ module ccu_pll (
   output logic        LOCK
 );
 // verilator lint_on UNUSEDSIGNAL
+
+  import ccu_pll_model_pkg::*;
 
   localparam int MULTIPLY = 11;
 
@@ -32,9 +52,23 @@ module ccu_pll (
   logic    locked     = 1'b0;
   int      good_edges = 0;
   int      edge_count = 0;
+  logic    lock_drop  = 1'b0;
 
   assign CLKOUT = vco & (RESET === 1'b0);
-  assign LOCK   = locked & (RESET === 1'b0);
+  assign LOCK   = locked & (RESET === 1'b0) & ~lock_drop;
+
+  // Pin mirror
+  always_comb begin
+    pin_reset = RESET;
+    pin_ctrl  = CTRL;
+  end
+
+  // Short drop of LOCK
+  always @(lock_drops) begin
+    lock_drop = 1'b1;
+    #(lock_drop_width);
+    lock_drop = 1'b0;
+  end
 
   // Reference edges and lock count
   always @(posedge REF or posedge RESET) begin

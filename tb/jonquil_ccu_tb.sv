@@ -536,6 +536,9 @@ module jonquil_ccu_tb;
   longint last_pulse_edge [DOMAINS];
   bit     domain_running [DOMAINS];
 
+  // One extra progress pulse, sampled by the design at this edge (-1: none)
+  longint pulse_edge [DOMAINS];
+
   function automatic void domains_default();
     for (int i = 0; i < DOMAINS; i++) begin
       drain_delay[i]     = 2 + i % 3;
@@ -544,6 +547,7 @@ module jonquil_ccu_tb;
       drain_hold[i]      = -1;
       stop_hold[i]       = -1;
       progress_period[i] = 12 + i;
+      pulse_edge[i]      = -1;
       garbage_acks[i]    = 1'b0;
       stuck_drain[i]     = 1'b0;
       stuck_stop[i]      = 1'b0;
@@ -627,7 +631,8 @@ module jonquil_ccu_tb;
       // Progress
       busy = drain_now[i] || drain_pin_q[i] || drain_pin_qq[i];
       dom_progress[i] = 1'b0;
-      if (!busy && progress_period[i] > 0 && edge_now % progress_period[i] == 0) begin
+      if (!busy && ((progress_period[i] > 0 && edge_now % progress_period[i] == 0) ||
+                    edge_now + 1 == pulse_edge[i])) begin
         dom_progress[i]    = 1'b1;
         last_pulse_edge[i] = edge_now + 1;
       end
@@ -1150,6 +1155,20 @@ module jonquil_ccu_tb;
   always begin
     @(pll_reset_rose);
     watch_gate_close(pll_write_time);
+  end
+
+  // ==========================================================================
+  // PLL pins
+  // ==========================================================================
+
+  // CTRL may change only while the PLL's RESET pin is high. Each change is
+  // judged 1 ps later, so that a reset that moves both pins at one instant
+  // counts as one step.
+  always @(ccu_pll_model_pkg::pin_ctrl) begin
+    #0.001;
+    if (monitor_on && ccu_pll_model_pkg::pin_reset !== 1'b1) begin
+      fail($sformatf("PLL CTRL pins changed to %03h while the PLL RESET pin was low", ccu_pll_model_pkg::pin_ctrl));
+    end
   end
 
   // ==========================================================================
@@ -2278,6 +2297,7 @@ module jonquil_ccu_tb;
     bit [15:0]   drain_held;
     bit [15:0]   stop_held;
     longint      edges_before;
+    realtime     pin_rise;
 
     image = new();
     bring_up();
@@ -2332,6 +2352,43 @@ module jonquil_ccu_tb;
     freeze_and_dump(image, 32'h0000_0D02, 700);
     compare_written(image);
     release_to_idle();
+
+    // CFG written at once after the write that sets RESET, while the RESET
+    // pin is still low. The pins must wait for it.
+    reg_write(PLL_CTRL_ADDR, PLL_CTRL_RESET);
+    reg_write(PLL_CTRL_ADDR, 32'h0001_0017);
+    reg_check(PLL_CTRL_ADDR, 32'h0001_0017, "PLL_CTRL, CFG written before the RESET pin rose");
+    pin_rise = -1.0;
+    for (int cycle = 0; cycle < 12 && pin_rise < 0.0; cycle++) begin
+      @(posedge apb_pclk);
+      #0.1;
+      if (ccu_pll_model_pkg::pin_reset === 1'b1) begin
+        pin_rise = $realtime - 0.1;
+      end
+    end
+    if (pin_rise < 0.0) begin
+      fail("PLL RESET pin did not rise after the write that set RESET");
+    end else if (pin_rise < pll_write_time + 39.9 || pin_rise > pll_write_time + 40.1) begin
+      fail($sformatf("PLL RESET pin rose %0.3f ns after the write that set RESET, not 8 APB cycles",
+                     pin_rise - pll_write_time));
+    end
+    @(posedge apb_pclk);
+    #0.1;
+    if (ccu_pll_model_pkg::pin_ctrl !== 12'h017) begin
+      fail($sformatf("PLL CTRL pins %03h one APB cycle after the RESET pin rose, expected 017",
+                     ccu_pll_model_pkg::pin_ctrl));
+    end
+    apb_idle_time = -1.0;
+
+    // Relock with the new CFG
+    reg_write(PLL_CTRL_ADDR, 32'h0000_0000);
+    reg_check(PLL_CTRL_ADDR, 32'h0000_0017, "PLL_CTRL after clearing RESET");
+    wait_dbg_up();
+    reg_check(STATUS_ADDR, SEQ_IDLE, "first access after relock with the new CFG");
+    reg_check(PLL_STATUS_ADDR, 32'h5, "PLL_STATUS after relock with the new CFG");
+    if (ccu_pll_model_pkg::pin_ctrl !== 12'h017) begin
+      fail($sformatf("PLL CTRL pins %03h after relock, expected 017", ccu_pll_model_pkg::pin_ctrl));
+    end
   endtask
 
   // ==========================================================================
@@ -3062,6 +3119,8 @@ module jonquil_ccu_tb;
     end
 
     held_acknowledges();
+    idle_hangs();
+    trigger_meets_hang();
   endtask
 
   // Domain 1 depends on domain 0 and holds one acknowledge high from before
@@ -3117,6 +3176,151 @@ module jonquil_ccu_tb;
       drain_hold[1] = -1;
       stop_hold[1]  = -1;
     end
+  endtask
+
+  // Hang conditions that rise while STATE is still IDLE. Domains 2 and 11
+  // give their last pulse at one edge, with timeouts of 50 and 51, so the
+  // second condition rises one edge after the first and one edge before
+  // STATE leaves IDLE. Both set HANG, and neither is logged as missed. With
+  // a timeout of 52 the second condition would rise at the edge at which
+  // STATE leaves IDLE, where the counts are already held.
+  task automatic idle_hangs();
+    bit [15:0] dep_matrix [DOMAINS];
+    ccu_image  image;
+    longint    last_pulse;
+
+    image = new();
+    domains_default();
+    clear_logs();
+    dep_clear(dep_matrix);
+    set_domains(16'h0001, dep_matrix);
+    reg_write(UNLOAD_LEN_ADDR, 32'd1);
+    reg_write(TIMEOUT_ADDR + 16'h08, 32'd50);
+    for (int pass = 0; pass < 2; pass++) begin
+      reg_write(TIMEOUT_ADDR + 16'h2C, 32'd51 + pass);
+      reg_write(WDOG_EN_ADDR, 32'h0804);
+      set_pattern(32'h0000_1130 + pass, 500);
+      trigger_armed       = 1'b1;
+      watchdog_domain     = 2;
+      last_pulse          = dbg_edge + 4;
+      progress_period[2]  = 0;
+      progress_period[11] = 0;
+      pulse_edge[2]       = last_pulse;
+      pulse_edge[11]      = last_pulse;
+      wait_dump_done(200);
+      exp_hang = pass == 0 ? 16'h0804 : 16'h0004;
+      image.dump(pattern, 1);
+      check_frozen(image);
+      check_irq_status(5'h03);
+      reg_write(WDOG_EN_ADDR, 32'h0);
+      domains_default();
+      release_to_idle();
+      clear_logs();
+    end
+  endtask
+
+  // Plans a firmware trigger write. The APB front end launches its request
+  // at the first rising edge of apb_pclk in the access, and that edge is
+  // kept at least a fifth of a debug period away from any debug edge, so
+  // that the cycle in which the trigger arrives is fixed. Returns the APB
+  // cycles to wait from now and the debug edges counted at the launch edge.
+  localparam real APB_PERIOD = 5.0;
+
+  task automatic plan_trigger(output int apb_cycles, output longint launch_edges);
+    realtime first_rise;
+    longint  first_edge;
+    real     period;
+    real     position;
+    @(posedge dbg_clk_out);
+    #0.1;
+    first_rise = dbg_rise_time;
+    first_edge = dbg_edge;
+    repeat (11) @(posedge dbg_clk_out);
+    #0.1;
+    period = (dbg_rise_time - first_rise) / 11.0;
+    @(negedge apb_pclk);
+    apb_cycles = 24;
+    position   = ($realtime + APB_PERIOD * apb_cycles + APB_PERIOD / 2.0 - first_rise) / period;
+    if (position - $floor(position) < 0.2 || position - $floor(position) > 0.8) begin
+      apb_cycles++;
+      position += APB_PERIOD / period;
+    end
+    launch_edges  = first_edge + longint'($floor(position));
+    apb_idle_time = $realtime;
+  endtask
+
+  // A firmware trigger that reaches the sequencer in the cycle in which the
+  // hang condition of domain 7 rises starts the freeze one cycle before the
+  // watchdog's own would have. The hang joins that freeze and neither
+  // trigger is logged as missed. The latencies from the pulse and from the
+  // write's launch edge to the drain request are measured first. The single
+  // pulse of domain 7 is then placed from three cycles early to one cycle
+  // late against that case.
+  localparam int HANG_TIMEOUT = 100;
+
+  task automatic trigger_meets_hang();
+    ccu_image image;
+    int       apb_cycles;
+    longint   launch_edges;
+    longint   hang_latency;
+    longint   trigger_latency;
+    longint   ahead;
+
+    image = new();
+    domains_default();
+    reg_write(TIMEOUT_ADDR + 16'h1C, HANG_TIMEOUT);
+    reg_write(WDOG_EN_ADDR, 32'h0080);
+
+    // Watchdog alone
+    set_pattern(32'h0000_1140, 500);
+    trigger_armed      = 1'b1;
+    watchdog_domain    = 7;
+    progress_period[7] = 0;
+    pulse_edge[7]      = dbg_edge + 4;
+    wait_dump_done(200);
+    hang_latency = drain_rise_edge[0] - pulse_edge[7];
+    exp_hang[7]  = 1'b1;
+    image.dump(pattern, 1);
+    check_frozen(image);
+    domains_default();
+    release_to_idle();
+    clear_logs();
+
+    // Firmware alone
+    set_pattern(32'h0000_1141, 500);
+    plan_trigger(apb_cycles, launch_edges);
+    wait_apb(apb_cycles);
+    fw_trigger();
+    wait_dump_done(200);
+    trigger_latency = drain_rise_edge[0] - launch_edges;
+    image.dump(pattern, 1);
+    check_frozen(image);
+    release_to_idle();
+
+    // Pulse sweep
+    for (int offset = 3; offset >= -1; offset--) begin
+      set_pattern(32'h0000_1145 + offset, 500);
+      plan_trigger(apb_cycles, launch_edges);
+      progress_period[7] = 0;
+      pulse_edge[7]      = launch_edges + trigger_latency - hang_latency + 1 + offset;
+      wait_apb(apb_cycles);
+      fw_trigger();
+      wait_dump_done(200);
+      ahead = pulse_edge[7] + hang_latency - drain_rise_edge[0];
+      if (trace_on) begin
+        $display("TRACE freeze %0d cycles ahead of the watchdog of domain 7", ahead);
+      end
+      if (ahead != 1 + offset) begin
+        fail($sformatf("freeze started %0d cycles ahead of the watchdog, planned %0d", ahead, 1 + offset));
+      end
+      exp_hang[7] = ahead <= 1;
+      image.dump(pattern, 1);
+      check_frozen(image);
+      domains_default();
+      release_to_idle();
+      clear_logs();
+    end
+    reg_write(WDOG_EN_ADDR, 32'h0);
   endtask
 
   // ==========================================================================
@@ -3224,6 +3428,8 @@ module jonquil_ccu_tb;
   task automatic test_interrupts();
     bit [15:0]   dep_matrix [DOMAINS];
     ccu_image    image;
+    longint      edges_before;
+    realtime     drop_time;
 
     image = new();
     bring_up();
@@ -3306,6 +3512,33 @@ module jonquil_ccu_tb;
     sweep_enables(5'h10);
     clear_cause(PLL_STATUS_ADDR, 32'h2, 5'h00);
     reg_check(PLL_STATUS_ADDR, 32'h5, "PLL_STATUS after clearing LOCK_LOST");
+
+    // LOCK_LOST from a drop of lock of 3 ns, which falls between two rising
+    // edges of apb_pclk, so only the lock filter can see it
+    irq_expect(1'b0);
+    reg_write(IRQ_ENABLE_ADDR, 32'h10);
+    wait_apb(20);
+    @(posedge apb_pclk);
+    irq_expect(1'b1);
+    #1.0;
+    ccu_pll_model_pkg::drop_lock(3.0);
+    drop_time    = $realtime;
+    edges_before = dbg_edge;
+    wait_apb(10);
+    if (dbg_edge - edges_before > longint'(($realtime - drop_time) / pll_period()) - LOCK_FILTER_CYCLES) begin
+      fail($sformatf("debug clock ran %0d cycles in the %0.1f ns after a drop of lock", dbg_edge - edges_before,
+                     $realtime - drop_time));
+    end
+    reg_check(PLL_STATUS_ADDR, 32'h7, "PLL_STATUS after a 3 ns drop of lock");
+    check_irq_status(5'h10);
+    wait_dbg_up();
+    reg_check(STATUS_ADDR, SEQ_IDLE, "first access after the 3 ns drop of lock");
+    irq_expect(1'b0);
+    reg_write(PLL_STATUS_ADDR, 32'h2);
+    reg_check(PLL_STATUS_ADDR, 32'h5, "PLL_STATUS after clearing LOCK_LOST of the 3 ns drop");
+    wait_apb(20);
+    check_irq_status(5'h00);
+    reg_write(IRQ_ENABLE_ADDR, 32'h1F);
 
     // apb_presetn clears the enables and irq
     irq_check_on = 1'b0;
