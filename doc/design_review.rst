@@ -425,3 +425,54 @@ rows below are the cases that failed under that plan as first written. The
      - ``flow: cts`` of release 1.1 completed with the 138 spare flops in
        place, and the release build signed off with them (runs table, row
        53). The 1.2 clock connection is not yet made. Partly covered.
+
+4 Faults found after release 1.1
+================================
+
+The three cases below were found on the RTL of release 1.1 with inputs that
+the interfaces document allows. Each fix is an RTL change after the freeze,
+made in release 2.0 (specification, section 9.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 8 28 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - A hang condition that rose in the last cycle in which the sequencer
+       was ``IDLE`` reached the sequencer one cycle later, registered by the
+       watchdog, and set ``TRIG_MISSED[0]`` and cause 2. Two watchdogs whose
+       conditions rose one cycle apart, or a firmware trigger meeting a
+       watchdog's rise, logged a missed trigger for a single freeze.
+     - medium
+     - A hang that reaches the sequencer in the first cycle after ``IDLE``
+       joins that freeze and is not logged as missed. The counts are held
+       from the edge at which ``STATE`` leaves ``IDLE``.
+     - ``bench: held_image`` (two watchdogs at TIMEOUT 50 and 51 and at 50
+       and 52, and a firmware trigger swept over five cycles about the
+       watchdog's rise), seen to fail on the 1.1 RTL. Covered.
+   * - 31
+     - A ``CFG`` write in the 8 APB cycles after ``RESET`` was set changed the
+       PLL's control pins while its ``RESET`` pin was still low and the PLL
+       was locked, outside the PLL's data sheet.
+     - medium
+     - A pin register drives the control pins and follows ``CFG`` only while
+       the ``RESET`` pin is high.
+     - ``bench: pll_frozen`` (two writes back to back), and a check in every
+       run that the control pins change only while ``RESET`` is high, seen to
+       fail on the 1.1 RTL. Covered.
+   * - 32
+     - A drop of the PLL's lock flag shorter than an APB period closed the
+       root gate and stopped the debug clock, but the APB side's own
+       synchronizer missed it, so ``LOCK_LOST``, cause 4 and ``irq`` stayed 0.
+     - high
+     - The lock filter sends every drop that it sees while no PLL reset is
+       announced to the APB side as a four-phase request, which sets
+       ``LOCK_LOST``.
+     - ``bench: interrupts`` (a 3 ns drop, 1 ns after an ``apb_pclk`` edge),
+       seen to fail on the 1.1 RTL; the crossing is listed for sign-off's
+       crossings check. Covered.
