@@ -7,17 +7,26 @@
 // A testbench reaches the model through this package, since it cannot name
 // the instance inside the design. The model mirrors its pins here, and
 // drop_lock pulls LOCK low for the given time without touching the lock count
-// or the output clock.
+// or the output clock. stop_output holds LOCK and CLKOUT low together for the
+// given time, as a PLL does that stops its output when it loses lock.
 package ccu_pll_model_pkg;
 
   logic        pin_reset;
   logic [11:0] pin_ctrl;
-  realtime     lock_drop_width = 0.0;
-  int          lock_drops      = 0;
+  logic        pin_lock;
+  realtime     lock_drop_width   = 0.0;
+  int          lock_drops        = 0;
+  realtime     output_stop_width = 0.0;
+  int          output_stops      = 0;
 
   task automatic drop_lock(input realtime width);
     lock_drop_width = width;
     lock_drops++;
+  endtask
+
+  task automatic stop_output(input realtime width);
+    output_stop_width = width;
+    output_stops++;
   endtask
 
 endpackage
@@ -53,14 +62,16 @@ module ccu_pll (
   int      good_edges = 0;
   int      edge_count = 0;
   logic    lock_drop  = 1'b0;
+  logic    stopped    = 1'b0;
 
-  assign CLKOUT = vco & (RESET === 1'b0);
-  assign LOCK   = locked & (RESET === 1'b0) & ~lock_drop;
+  assign CLKOUT = vco & (RESET === 1'b0) & ~stopped;
+  assign LOCK   = locked & (RESET === 1'b0) & ~lock_drop & ~stopped;
 
   // Pin mirror
   always_comb begin
     pin_reset = RESET;
     pin_ctrl  = CTRL;
+    pin_lock  = LOCK;
   end
 
   // Short drop of LOCK
@@ -68,6 +79,22 @@ module ccu_pll (
     lock_drop = 1'b1;
     #(lock_drop_width);
     lock_drop = 1'b0;
+  end
+
+  // Output stopped with LOCK low
+  // Both ends of the stop wait for a falling edge of the oscillator, to avoid
+  // a change of LOCK at a rising edge of CLKOUT. A flop on CLKOUT then sees
+  // LOCK high at its last edge before the stop and at its first edge after it.
+  always @(output_stops) begin
+    if (running) begin
+      @(negedge vco);
+    end
+    stopped = 1'b1;
+    #(output_stop_width);
+    if (running) begin
+      @(negedge vco);
+    end
+    stopped = 1'b0;
   end
 
   // Reference edges and lock count

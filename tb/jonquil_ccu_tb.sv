@@ -1091,6 +1091,7 @@ module jonquil_ccu_tb;
   localparam int LOCK_FILTER_CYCLES = 16;
   localparam int GATE_OPEN_SLACK    = 5;
   localparam int GATE_CLOSE_CYCLES  = 8;
+  localparam int LOCK_LOST_CYCLES   = 10;
 
   realtime ref_rise_time     = 0.0;
   bit      relock_armed      = 1'b0;
@@ -3437,6 +3438,10 @@ module jonquil_ccu_tb;
     ccu_image    image;
     longint      edges_before;
     realtime     drop_time;
+    logic [31:0] status_value;
+    bit          status_error;
+    int          status_waits;
+    real         stop_apb_cycles;
 
     image = new();
     bring_up();
@@ -3543,6 +3548,39 @@ module jonquil_ccu_tb;
     irq_expect(1'b0);
     reg_write(PLL_STATUS_ADDR, 32'h2);
     reg_check(PLL_STATUS_ADDR, 32'h5, "PLL_STATUS after clearing LOCK_LOST of the 3 ns drop");
+    wait_apb(20);
+    check_irq_status(5'h00);
+
+    // LOCK_LOST from a loss of lock that stops the PLL output for 200 ns. The
+    // lock filter gets no clock edge while LOCK is low, and only the APB-side
+    // synchronizer of LOCK can see the fall.
+    irq_expect(1'b1);
+    ccu_pll_model_pkg::stop_output(200.0);
+    @(negedge ccu_pll_model_pkg::pin_lock);
+    drop_time = $realtime;
+    do begin
+      raw_read(PLL_STATUS_ADDR, status_value, status_error, status_waits);
+      stop_apb_cycles = (access_end_time - drop_time) / 5.0;
+    end while (!status_value[STATUS_LOCK_LOST] && stop_apb_cycles <= LOCK_LOST_CYCLES);
+    if (status_error || status_value[1:0] !== 2'b10 || stop_apb_cycles > LOCK_LOST_CYCLES) begin
+      fail($sformatf("PLL_STATUS read 0x%08h %0.1f APB cycles after LOCK fell with the PLL output stopped",
+                     status_value, stop_apb_cycles));
+    end else if (trace_on) begin
+      $display("TRACE LOCK_LOST read 1 %0.1f APB cycles after LOCK fell with the PLL output stopped", stop_apb_cycles);
+    end
+    check_irq_status(5'h10);
+    @(posedge ccu_pll_model_pkg::pin_lock);
+    edges_before = dbg_edge;
+    wait_apb(4);
+    wait_dbg_up();
+    reg_check(PLL_STATUS_ADDR, 32'h7, "PLL_STATUS after the PLL output restarted");
+    reg_check(STATUS_ADDR, SEQ_IDLE, "STATUS after the PLL output restarted");
+    if (dbg_edge == edges_before) begin
+      fail("no debug clock edge after the PLL output and LOCK returned");
+    end
+    irq_expect(1'b0);
+    reg_write(PLL_STATUS_ADDR, 32'h2);
+    reg_check(PLL_STATUS_ADDR, 32'h5, "PLL_STATUS after clearing LOCK_LOST of the stopped output");
     wait_apb(20);
     check_irq_status(5'h00);
     reg_write(IRQ_ENABLE_ADDR, 32'h1F);
