@@ -996,7 +996,12 @@ one level, so its timing is already flat.
 routing the ``route_cut`` stage routes again every net with a V1 cut nearer
 than 23 nm to a V1 cut inside a cell pin (the kit's V1.S.2 corner rule, which
 the technology LEF that the router reads gives as 18 nm), with a V1
-obstruction round the pin cuts and every other net held. It then runs
+obstruction round the pin cuts and every other net held. A net routed again
+gets a guide box over its pins, or, where its pins span more than 40 um, its
+old guides and a box round each pin. The router's check then runs in a fresh
+session, and the nets of every new marker, between nets or on one net, are
+routed again, in at most three rounds. New markers on one net left after the
+third round are listed and left to sign-off. It then runs
 the ECO stage, which repairs timing on the routed database. Threshold-voltage
 swaps come first, since they move no cell and no wire. Where they fall short,
 the stage adds or resizes cells and routes their nets again with every other
