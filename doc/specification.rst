@@ -1085,5 +1085,5 @@ the fingerprint again and compares it with that file entry by entry, leaving
 out the comment lines at the top. The check fails unless every entry is
 equal. It names each entry that differs, up to 20, and its last line names
 the first. It also fails when the reference is missing or holds a line that
-it cannot read. The reference of release 1.1 is written from the release run
-of 1.1.
+it cannot read. The committed reference is that of release 2.0, written from
+its release build. The reference of 1.1 is kept at commit 618e0a6.

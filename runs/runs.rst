@@ -70,6 +70,11 @@ Run    Stage reached        Setup WNS (ps)  TNS (ps)    Hold (ps)    Overflow   
 53     sign-off, 1.1        +8.9 (37)       0           +1.1         0           0           21,632  47,131      release_1_1
 54     release check, 1.1   +8.9 (38)       0           +1.1         0           0           21,632  47,131      release_1_1
 55     base repeat, 1.1     n/a (39)        n/a         n/a          n/a         n/a         n/a     n/a         release_1_1
+56     synthesis, 2.0       n/a             n/a         n/a          n/a         n/a         19,845  40,900      release_2_0
+57     global route, 2.0    +5.1            0           +7.7         0           n/a         n/a     n/a         release_2_0
+58     route_cut, 2.0       n/a (40)        n/a         n/a          n/a         n/a         n/a     n/a         release_2_0
+59     sign-off, 2.0        +14.4 (41)      0           +2.9         0           0           21,559  47,449      release_2_0
+60     drc_rest, 2.0        n/a             n/a         n/a          n/a         0 (42)       n/a     n/a         release_2_0
 =====  ===================  ==============  ==========  ===========  ==========  ==========  ======  ==========  ======================================
 
 Notes: (1) after the first pass, stopped in the second. (2) func mode at FF;
@@ -146,7 +151,18 @@ shift mode at FF; the DRC column counts the default draw of 90 windows.
 (38) `signoff run --release` on the database of row 53 in clone A with the
 lock folder beside it: SIGNOFF PASS, 29 passed. (39) clone B, c1f0e41 from
 an empty build folder through detailed routing and 618e0a6 from route_cut:
-fingerprint of the ECO database equal to row 53's, 722 entries.
+fingerprint of the ECO database equal to row 53's, 722 entries. (40) clone A of release 2.0 at
+c369231, d591713, e1750cf and fd01508: route_cut stopped in the router's
+cleanup pass (a length error, then out of memory), then on one-net markers
+(FLW-0086, FLW-0083); 7b949e9 passed after three rounds, with four one-net
+markers left to sign-off. (41) `make eco views NUM_CORES=8 THREADS=8` at
+7b949e9 in clone A, then the sign-off run with `--record` and `make checks`
+of the `make signoff` recipe at b95a580, whose stage inputs are the same:
+SIGNOFF PASS, 28 passed, every own check passed; hold in the shift mode at FF;
+the DRC column counts the default draw of 90 windows. (42) `make drc_rest`
+on the 2.0 GDS: with the default draw alone, 11 GATE.S.1 findings in one
+window; with the default draw and seeds 51 and 13 (187 windows, all passed),
+0 findings in the other 263 windows.
 
 Area is in um2 and counts standard cells and macros. The protocol model and
 testbench runs that changed the RTL are recorded in release_hold.
