@@ -32,6 +32,7 @@ fd01508  route_cut again, one-net markers       three rounds, stopped by FLW-008
                                                 stage and views (sections 3, 5)
 b95a580  sign-off run and ``make checks``       SIGNOFF PASS, 28 passed; every own
          of the ``make signoff`` recipe         check passed (section 6)
+b95a580  ``signoff run --release``              SIGNOFF PASS, 29 passed (section 6)
 =======  =====================================  ====================================
 
 2 Logic faults
@@ -197,6 +198,14 @@ ahead of their writers, and the ECO stage again found six of them under
 The full figures are in the README's 2.0 table, and sign-off's record in
 ``runs/signoff.csv``.
 
+The release check ``signoff run signoff/jonquil_ccu.toml --release`` on this
+database, in clone A at b95a580 with the lock folder beside it, gave:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jonquil_ccu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 
 7 DRC windows
 =============
@@ -242,7 +251,6 @@ summary of ``drc_rest.py``.
 8 Not run and open
 ==================
 
-- The release check (``signoff run --release``) was not run on 2.0.
 - No second clone rebuilt 2.0 from an empty build folder, so its fingerprint
   is not repeated, and no single ``make signoff`` ran at one commit: the
   stages were built at c369231 and 7b949e9 and signed off at b95a580, with

@@ -75,6 +75,7 @@ Run    Stage reached        Setup WNS (ps)  TNS (ps)    Hold (ps)    Overflow   
 58     route_cut, 2.0       n/a (40)        n/a         n/a          n/a         n/a         n/a     n/a         release_2_0
 59     sign-off, 2.0        +14.4 (41)      0           +2.9         0           0           21,559  47,449      release_2_0
 60     drc_rest, 2.0        n/a             n/a         n/a          n/a         0 (42)       n/a     n/a         release_2_0
+61     release check, 2.0   +14.4 (43)      0           +2.9         0           0           21,559  47,449      release_2_0
 =====  ===================  ==============  ==========  ===========  ==========  ==========  ======  ==========  ======================================
 
 Notes: (1) after the first pass, stopped in the second. (2) func mode at FF;
@@ -162,7 +163,9 @@ SIGNOFF PASS, 28 passed, every own check passed; hold in the shift mode at FF;
 the DRC column counts the default draw of 90 windows. (42) `make drc_rest`
 on the 2.0 GDS: with the default draw alone, 11 GATE.S.1 findings in one
 window; with the default draw and seeds 51 and 13 (187 windows, all passed),
-0 findings in the other 263 windows.
+0 findings in the other 263 windows. (43) `signoff run --release` on the
+database of row 59 in clone A with the lock folder beside it: SIGNOFF PASS,
+29 passed.
 
 Area is in um2 and counts standard cells and macros. The protocol model and
 testbench runs that changed the RTL are recorded in release_hold.

@@ -49,7 +49,10 @@ routing called for (runs/release_2_0.rst, section 3).
   with the default draw alone, failed on 11 GATE.S.1 markers in one window,
   a stock class that the default draw had not met; seeds 51 and 13 draw that
   window and passed with them (runs/release_2_0.rst, section 7).
-- The release check (`signoff run --release`) has not been run on 2.0.
+- Release check: `signoff run signoff/jonquil_ccu.toml --release` on that
+  database, in clone A at b95a580 with the lock folder beside it: `SIGNOFF
+  PASS jonquil_ccu: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults` (row 61).
 - Base fingerprint: `flow/base/jonquil_ccu.fingerprint` is now that of the
   2.0 ECO database, written once in clone A and not repeated in a second
   clone.
@@ -182,7 +185,6 @@ Still open or thin:
   (90 of 450 windows) and no `make drc_rest`, and 2.0 supersedes it as the
   base. A rebuild of 618e0a6 from an empty build folder was started and
   stopped in detailed routing to give the memory to the 2.0 build.
-- The release check (`signoff run --release`) was not run on 2.0.
 - route_cut leaves new one-net markers of the router's check after its third
   round to sign-off (four on 2.0, on M3 of two nets). Sign-off's routing
   check passed, and its seed-51 draw judged both windows with stock markers
